@@ -70,20 +70,20 @@ described in the section Errors. A response with an ID that the block did not is
 Switch streams
 ~~~~~~~~~~~~~~
 
-================================== ===== ===== ===================================================================
-Port                               Dir   Width Description
-================================== ===== ===== ===================================================================
-sw_tx_valid, sw_tx_ready           out/in 1    Transmit handshake; a beat moves when both are high
-sw_tx_data                         out   128   Header beat, then payload beats
-sw_tx_last                         out   1     High on the last payload beat of a packet
-sw_tx_crd_valid                    in    1     One transmit credit returned by the switch, in this cycle
-sw_tx_crd_hopid                    in    11    HopID of that credit
-sw_rx_valid, sw_rx_ready           in/out 1    Receive handshake
-sw_rx_data                         in    128   Header beat, then payload beats
-sw_rx_last                         in    1     High on the last payload beat of a packet
-sw_rx_crd_valid                    out   1     One receive credit returned to the switch, in this cycle
-sw_rx_crd_hopid                    out   11    HopID of that credit
-================================== ===== ===== ===================================================================
+======================== ====== ===== =========================================================
+Port                     Dir    Width Description
+======================== ====== ===== =========================================================
+sw_tx_valid, sw_tx_ready out/in 1     Transmit handshake; a beat moves when both are high
+sw_tx_data               out    128   Header beat, then payload beats
+sw_tx_last               out    1     High on the last payload beat of a packet
+sw_tx_crd_valid          in     1     One transmit credit returned by the switch, in this cycle
+sw_tx_crd_hopid          in     11    HopID of that credit
+sw_rx_valid, sw_rx_ready in/out 1     Receive handshake
+sw_rx_data               in     128   Header beat, then payload beats
+sw_rx_last               in     1     High on the last payload beat of a packet
+sw_rx_crd_valid          out    1     One receive credit returned to the switch, in this cycle
+sw_rx_crd_hopid          out    11    HopID of that credit
+======================== ====== ===== =========================================================
 
 A packet is one header beat followed by 1 to 16 payload beats. Payload byte ``i`` of a packet travels in payload
 beat ``i / 16`` on bits ``8*(i % 16) + 7`` down to ``8*(i % 16)``. Unused byte lanes of the last beat are undefined

@@ -1,0 +1,106 @@
+Bluestem-HIA design review
+==========================
+
+The plan was reviewed before design work by readers who had only the requirements and the plan, and who
+reported only faults that they could show with a failing case. A second reading of the plan added the cases
+R1 to R5. The plan was then fixed as below. Runs are named as the testbench names them (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - D1
+     - high
+     - Ring 2 holds one credit and is picked in cycles 0 and 2, before the first pick's update is written, so two packets leave on one credit with the same bytes.
+     - A picked ring is held out of that requester's next pick until its update is written.
+     - Ring pipeline protocol model (hold-out rule off shows the fault); run ``credits``
+   * - D2
+     - high
+     - A frame at 0x1008 spreads one 256-byte packet over 17 beats, overflowing a 16-word slot and costing a beat per packet.
+     - Fill-side aligner with carried bytes on transmit, trailing partial beat kept per ring on receive.
+     - Run ``offsets``; run ``workload``
+   * - D3
+     - high
+     - A receive ring with no descriptor heads a first-in first-out drain queue and stops every other ring.
+     - The drain picks round robin among rings with a complete packet and a descriptor.
+     - Run ``starve``
+   * - D4
+     - high
+     - A fetch returning 100 cycles late is repeated, or a slot is read before it is written.
+     - One fetch in flight per ring, separate issued and fetched pointers, descriptors shown once written.
+     - Ring message protocol model; run ``prefetch``
+   * - D5
+     - medium
+     - A 1,500-byte frame into 1,024-byte buffers either overruns the first buffer or never writes it back.
+     - Descriptors filled in order, each written back when full or at end of frame.
+     - Run ``starve``
+   * - D6
+     - medium
+     - A ring at 0xFC0 fetching from index 2 crosses 4 KB.
+     - A fetch stops at the end of its aligned group of four.
+     - Run ``prefetch``; AXI protocol assertions
+   * - D7
+     - high
+     - After an odd number of APB accesses a reset of the clk domain alone replays the last access.
+     - The clk side loads its acknowledge toggle from the synchronized request toggle; accesses in flight at ``rst_n`` complete with PSLVERR.
+     - Run ``resets``
+   * - D8
+     - high
+     - A packet for a just-disabled ring has no path; a rewritten HopID returns a staged packet's credit under the new HopID; two rings share a HopID.
+     - Unmatched packets are discarded, counted and their credit returned; staged packets keep their HopID; duplicate HopIDs are refused with PSLVERR.
+     - Runs ``credits``, ``disable``, ``registers``
+   * - D9
+     - medium
+     - 17 chains but 16 scan port pairs.
+     - 17 port pairs, ``scan_in[16:0]`` and ``scan_out[16:0]``.
+     - Scan shift simulation; shift mode timing
+   * - D10
+     - high
+     - 256-byte frames need 18 beats per packet on R and W.
+     - Conditions derived from the AXI port: 17 cycles for frames of 1 KB and more, 18 for 256-byte frames.
+     - Runs ``workload`` and ``short_frames``
+   * - D11
+     - medium
+     - A buffered LVT trunk from the south-west pin exceeds 350 ps of insertion.
+     - Tree built from the pin with SLVT buffers and M5 wire estimates, 80 ps to the east half and 250 ps below.
+     - Insertion and skew script at both corners
+   * - D12
+     - medium
+     - Sizing the core after scan and repair gives 47 to 52% starting utilization.
+     - Starting utilization measured on the placed scan netlist; outline fixed at RTL freeze.
+     - Floorplan check in CI
+   * - R1
+     - high
+     - Descriptors 0 and 1 are posted with TAIL = 2; a fetch to the group end also keeps stale entries 2 and 3, which are used after software posts them.
+     - A fetch ends at the earlier of TAIL and the group end.
+     - Ring message protocol model; run ``prefetch``
+   * - R2
+     - high
+     - A packet that outlasts its ring's last descriptor holds the drain engine and stops every ring.
+     - Per-ring drain position; the engine is released and the rest stays staged until a descriptor arrives.
+     - Run ``starve``
+   * - R3
+     - high
+     - Changing the HopID of a ring with a staged packet lets a new packet overwrite it.
+     - HOP writes only on a disabled ring; disable discards staged data and returns its credit under the old HopID, then shows IDLE.
+     - Run ``disable``
+   * - R4
+     - high
+     - SLVERR and DECERR are reported to software as good data, and a failed descriptor read is used.
+     - ERR status bit for failed data transfers; a failed fetch or writeback stops the ring with ERROR.
+     - Run ``errors``
+   * - R5
+     - medium
+     - With one credit per ring, frames at offset 5 re-read one beat per packet, 17.5 cycles per packet.
+     - Per-ring leftover register in the transmit segmenter; throughput also measured with one credit per ring.
+     - Run ``one_credit``
+
+The first review also found sound, by working them through: the widths (46-bit ring word, 128 descriptor slots,
+256 staging words, 128 buffer words, 32 wires with 5-bit vectors), the pin counts per edge against the M4 and M5
+tracks, the receive latencies, the single-cycle HopID match, the port budgets around the memory read paths, and the
+order of data response, writeback response and interrupt.

@@ -1,0 +1,278 @@
+Bluestem-HIA specification
+==========================
+
+Bluestem-HIA is the USB4 host interface adapter of a client application processor. It moves frames between host
+memory and one host router's switch. Software posts 16-byte descriptors on 16 transmit and 16 receive rings and
+advances each ring's tail index over APB. The block fetches descriptors in blocks, reads transmit frames over a
+128-bit AXI4 manager, cuts them into tunneled packets for the switch, reassembles received packets into host
+buffers, writes each descriptor back with its status and raises moderated interrupts on 32 level wires. The
+producer and consumer ring protocol follows the COMBOv2 network interface card thesis (DMA controller and
+device driver), chapter 4, sections 4.1 and 4.3.
+
+What is seen at the ports and registers is defined in the interface document (Bluestem-HIA interface). This
+document describes how the block is built and why its sizes are what they are.
+
+The design is one flat level, ``hia``, signed off on ASAP7 at the SS corner (0.63 V, 100 C) with on-chip
+variation, with hold also checked at FF.
+
+Parameters and sizes
+--------------------
+
+=================== =============== ===================================================================
+Name                Value           Derivation
+=================== =============== ===================================================================
+``RINGS``           16              Rings per direction. The plan allows 12 to 16, chosen from the cell
+                                    count of the first synthesis. Throughput does not depend on it.
+Descriptor          16 bytes        64-bit address, 16-bit length, 16-bit flags, 32-bit status
+Ring index          16 bits         Ring size 4 << SIZE descriptors, SIZE 0 to 14
+Ring word           46 bits         BASE bits 47:6 (42 bits) and SIZE (4 bits) in one memory word
+Descriptor queue    128 x 128 bits  2 directions x 16 rings x 4 descriptors
+Transmit buffer     128 x 128 bits  8 slots of 256 bytes (2 KB)
+Receive staging     256 x 128 bits  16 rings x 256 bytes (4 KB), in two banks of 128 words
+AXI                 128-bit data    48-bit address, 4-bit ID, bursts of at most 16 beats
+Packet              17 beats        1 header beat and up to 16 payload beats of 16 bytes
+=================== =============== ===================================================================
+
+The memories are two-port register files of the kit. One ``fakeregfile_32x46`` holds the ring words, and eight
+``fakeregfile_128x64`` hold the descriptor queue (two), the transmit buffer (two) and the receive staging (four).
+Their area is 8 x 280.9 + 102.1 = 2,349 um2.
+
+Clocks and resets
+-----------------
+
+======== ====== ============ =====================================================================
+Clock    Port   Period       Domain
+======== ====== ============ =====================================================================
+clk      clk    943 ps       Every unit, AXI, switch streams and interrupts
+pclk     pclk   5 ns         APB slave, asynchronous to clk
+======== ====== ============ =====================================================================
+
+Scan shift runs both clocks at 10 ns. The modes are ``func`` (test_mode and scan_en at 0) and ``shift`` (both at 1).
+
+``rst_n`` resets the clk domain and ``presetn`` the pclk domain. Each is asserted asynchronously and released
+through a two-stage synchronizer in its own domain, then pipelined by one register. These synchronizer and
+pipeline registers are the only ones with an asynchronous reset. Every other register is reset synchronously,
+because the ASAP7 scan flip-flop has no asynchronous reset. In scan shift ``test_mode`` bypasses the
+synchronizers.
+
+An APB access crosses to clk by a request and acknowledge handshake of toggles through two-stage synchronizers,
+and the address and data are held until the acknowledge returns. Two level signals cross as well: the clk
+domain's reset state into pclk, and the pclk domain's reset state into clk. From them the bridge derives the
+reset behaviour in the interface document.
+
+- While the clk domain is in reset, the pclk side completes every access at once with PSLVERR, and an access
+  that is waiting for its acknowledge when ``rst_n`` is asserted completes with PSLVERR. Its effect, if it had
+  any, is removed by the reset.
+- When the clk side leaves reset it loads its acknowledge toggle from the synchronized request toggle, so the
+  last access before the reset is not performed again.
+- While the pclk domain is in reset, the clk side keeps its acknowledge toggle equal to the synchronized request
+  toggle and performs nothing, so a reset of the pclk domain alone returns the handshake to idle. An access that
+  starts just after ``presetn`` rises waits until both sides have seen each other leave reset.
+
+Units
+-----
+
+====================== =================== ============================ =================================
+Unit                   Module              Memories                     Instance
+====================== =================== ============================ =================================
+Ring manager           ``hia_ring_mgr``    one 32x46 (ring words)       ``u_ring_mgr/u_base_mem``
+Prefetcher             ``hia_prefetch``    two 128x64 (queue)           ``u_prefetch/u_desc_lo``, ``u_desc_hi``
+Transmit segmenter     ``hia_tx_seg``      two 128x64 (buffer)          ``u_tx_seg/u_buf_lo``, ``u_buf_hi``
+Receive path           ``hia_rx_path``     four 128x64 (staging)        ``u_rx_path/u_stage_b0_lo`` and three more
+AXI arbiter            ``hia_axi_arb``     none                         ``u_axi_arb``
+APB bridge, resets     ``hia_apb_bridge``, none                         ``u_apb``, ``u_reset``
+                       ``hia_reset``
+====================== =================== ============================ =================================
+
+Each memory stands behind a wrapper (``hia_sram_128x64``, ``hia_sram_32x46``) that registers the read data beside
+the macro, so a read issued in cycle t gives its data in cycle t + 2. A wrapper is never asked to read and write
+one address in one cycle, and asserts it. Each clock gate stands behind ``hia_clock_gate`` (the kit's integrated
+clock gate, whose test enable is ``scan_en``) and each synchronizer behind ``hia_sync``.
+
+Ring manager
+~~~~~~~~~~~~
+
+The ring manager holds the registers behind APB and the state of every ring: TAIL, HEAD, the writeback pointer,
+CTRL, HOP, MOD and STATUS, a register copy of SIZE, the moderation timer and the 8-bit transmit credit counter.
+BASE and SIZE sit in the 32x46 memory, transmit ring n at word n and receive ring n at word 16 + n, and are
+written with the memory's bit mask so that BASE_LO and BASE_HI can be written apart.
+
+State is banked by direction and read by each requester through a registered ring index and a two-level
+multiplexer with a register between the levels. Updates are written one cycle later under a decoded per-ring
+enable. A ring that a requester has picked is held out of that requester's next pick until the update is
+written, four cycles after the pick, which costs nothing at one packet every 17 cycles. A credit return and a
+credit use of one counter in one cycle are merged arithmetically.
+
+Transmit credits arrive on ``sw_tx_crd_valid`` and ``sw_tx_crd_hopid``. The port is registered, the HopID is
+compared with the enabled transmit rings in the next cycle, and the counter is updated in the cycle after.
+
+The ring manager also owns the writeback engine. The transmit segmenter and the receive path hand it a ring, a
+status word and the descriptor's IRQ flag. It reads the ring's base from the memory, writes the status to
+BASE + 16 x (writeback pointer) with AXI ID 1 and keeps the request in a queue of outstanding writebacks, whose B
+responses return in order. An OKAY response advances HEAD and may set IRQ_PENDING. An error stops the ring.
+
+The memory's read port serves the prefetcher's base lookups, the writeback engine and APB reads of BASE_LO and
+BASE_HI. The interrupt wires are registered.
+
+Prefetcher
+~~~~~~~~~~
+
+The prefetcher keeps four descriptors of every ring in the two 128x64 memories, which hold the low and high 64
+bits of a descriptor at address {direction, ring, slot}, with slot equal to the descriptor index modulo four.
+Each ring has an issued, a fetched and a consumed pointer. One fetch is in flight per ring. A fetch reads from
+the issued pointer to the earlier of TAIL, sampled when the read is issued, and the end of the aligned group of
+four, so it never crosses the ring's end or a 4 KB boundary and never reads a descriptor that is not yet posted.
+The fetched pointer advances when the burst has been written, and a descriptor is shown to its consumer only
+then. A burst with an error response is dropped whole and stops its ring.
+
+The transmit segmenter and the receive path take descriptors through one port each. A take is granted, pops the
+descriptor and returns its 128 bits three cycles later. Both ports share the memories' read port. Because a fetch
+writes only slots at or beyond the fetched pointer and a take reads only the slot of the consumed pointer, one
+address is never read and written in one cycle.
+
+Transmit segmenter
+~~~~~~~~~~~~~~~~~~
+
+The scheduler registers a one-hot pick among the transmit rings that are running and hold a descriptor and a
+credit, round robin. It keeps a ring until its frame ends or its credit runs out. The next stage reads the ring's
+descriptor state and credit. A packet's credit is taken when its first read is issued, so every buffered packet
+can be sent.
+
+Frame reads cover the frame's 16-byte beats in bursts that end at 256-byte address boundaries, all with one ARID
+so that data return in order. The read data pass the fill-side aligner, which shifts in two registered stages of
+4-to-1 byte selection and carries the leftover bytes of each beat into the next, so each slot of the 2 KB buffer
+holds one packet's payload already aligned in up to 16 words. A frame that is suspended for lack of credit keeps
+the leftover bytes of its last beat in a per-ring register and resumes with the next unread beat.
+
+A packet is sent only when its slot is complete, so the stream never stalls mid-packet. The header beat carries
+the ring's PDF code, HopID, the payload length and the HEC. The buffer read is registered and an output slice
+drives ``sw_tx_*``. After the frame's last packet the descriptor is handed to the writeback engine.
+
+Receive path
+~~~~~~~~~~~~
+
+The input slice registers each beat. In the next cycle the header's HopID is compared with every receive ring's
+HopID and the staging write address {ring, beat} is formed, so both complete in one cycle. The first payload beat
+is written to staging within five cycles of the header's acceptance. Each ring has 256 bytes of staging (16
+words), bank ring[3] and word {ring[2:0], beat}. A staged packet keeps the HopID it arrived with, and its credit
+is returned under that HopID.
+
+The drain engine picks round robin among the rings that hold a complete packet and a descriptor, so a ring
+without a descriptor holds back only its own staging and credit. It reads staging, aligns to the buffer's byte
+offset in two registered stages and issues AW and W with byte strobes, with AXI ID 0. Each ring's trailing
+partial beat is kept in a register until that ring's next packet, so a frame at any byte offset takes one write
+beat per 16 bytes plus at most one. Each ring keeps its drain position, so a packet that fills the ring's last
+posted buffer waits, with its remaining bytes staged, and releases the engine. A descriptor is handed to the
+writeback engine when its buffer is full or the frame ends, after every data write into it has its B response.
+
+AXI arbiter
+~~~~~~~~~~~
+
+The arbiter merges the read requests of the prefetcher (ARID 0) and the transmit segmenter (ARID 1), and the
+write requests of the receive path (AWID 0) and the writeback engine (AWID 1), round robin. It routes R and B by
+ID and holds W to the order of AW. Every AXI channel passes a register slice at the port, with a skid buffer on
+each ready.
+
+Throughput
+----------
+
+Each direction sends or accepts one 256-byte packet every 17 cycles (one header beat and 16 payload beats),
+2,048 bits in 17 x 943 ps, which is 127.7 Gb/s and above the link's 120 Gb/s.
+
+The AXI port sets the conditions. A 1 KB frame at any byte offset takes at most 65 read beats (64 plus one for the
+offset). With both directions busy, R carries those 65 beats, one transmit descriptor beat and one receive
+descriptor beat (a fetch of four descriptors serves four frames, one beat each), which is 67 beats in the 68 cycles
+of the frame's four packets. W carries at most 65 data beats and two writebacks, 67 beats. Frames of at least 1 KB
+therefore run at 17 cycles per packet at any byte offset. A 256-byte frame needs 18 beats on each channel (16 or
+17 data beats and the descriptor traffic), so frames that short run at one packet every 18 cycles, 120.6 Gb/s.
+
+A transmit slot is held from the packet's first read until its last beat is sent, which is the read latency plus
+about 16 cycles of fill, 3 of alignment and 17 of sending. Eight slots therefore sustain 17 cycles per packet up
+to a read latency of 8 x 17 - 36 = 100 cycles.
+
+When every transmit ring holds a single credit, every packet suspends its frame. The per-ring leftover register
+keeps the read count at one beat per 16 bytes plus one per frame, so the budget above still holds.
+
+The testbench's workload run sends frames of 1 KB to 4 KB at random byte offsets on every ring in both
+directions, measures the mean cycles per packet over at least 1,000 packets per direction in steady state and
+prints ``FIGURE tx_packet_cycles`` and ``FIGURE rx_packet_cycles``. Both must be at most 17.
+
+Timing budgets
+--------------
+
+The clock enters at the south-west corner beside the PHY, while most registers and every memory sit in the east
+half, about 180 um away. The fabric and the switch balance against the block's fixed insertion delay, so port
+budgets count from the mean clock arrival at the registers.
+
+============================ =========== ================================================================
+Interface                    Delay       Left for the block's own path at 943 ps
+============================ =========== ================================================================
+AXI in and out               470 ps      943 - 470 - 30 = 443 ps, one register stage at the port
+Switch streams and credits   380 ps      943 - 380 - 30 = 533 ps
+Interrupts out               470 ps      443 ps from the interrupt register
+APB                          2.2 ns      of 5 ns, in the pclk domain
+============================ =========== ================================================================
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps, with 5% derates early and late on cells and nets, and 10%
+on the memories, whose only timing view is typical. Every AXI and switch port is registered at the boundary. The
+memories' clock-to-output of 218 ps is captured by a register beside the memory, so their read data never meet
+logic in the same cycle.
+
+The crossings between clk and pclk carry only synchronized toggles, synchronized reset levels and held data.
+They are bounded with ``set_max_delay -ignore_clock_latency`` at one clk period and ``set_false_path -hold``.
+
+The clock tree is built from the pin with SLVT buffers and inverters. Its budget is 80 ps from the pin to the
+east half and 250 ps below, within the limits of 350 ps insertion delay and 80 ps skew. Registers on port paths
+stay within 30 ps of the mean arrival.
+
+Floorplan
+---------
+
+The die is a rectangle of 2:1, wider than tall, sized for 54% starting utilization. Starting utilization is the
+cell area of the placed scan netlist plus the memories over the core area, at global placement. The first
+estimate was about 7,700 um2 of cells and 2,350 um2 of memories, so a core of about 18,600 um2 (193 x 96 um). The
+outline is fixed at RTL freeze from the measured scan netlist.
+
+================ =================================================================================
+Region           Contents
+================ =================================================================================
+East strip       AXI port slices and the arbiter
+North-east       Switch port slices, the transmit sender and the HopID match
+East, middle     Transmit buffer pair nearest the switch pins, the four staging memories between the
+                 switch pins and the AXI write side, in upright columns with their pin edges facing
+                 their logic
+Centre           Prefetcher pair, between the ring manager and both data paths
+South centre     Ring manager memory and APB bridge, near the APB and interrupt pins
+West half        Per-ring state of the ring manager
+================ =================================================================================
+
+Channels between memories are at least 12 um wide, and no row beside a memory is too short for a tap within
+30 um. Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps and M8 and M9 straps, with the M9
+straps as the block's supply pins. Static IR drop is at most 3% on each rail, with 3 mW for each of the nine
+memories.
+
+============= ========================================== ============
+Interface     Pins                                       Edge, layer
+============= ========================================== ============
+clk, rst_n    2                                          south, west end
+AXI           450                                        east, M4
+Switch        286                                        north, east half, M5
+APB, irq      87 and 32                                  south, M5
+Scan          36                                         west, M4
+============= ========================================== ============
+
+Test
+----
+
+Full scan uses 16 chains in clk and one in pclk, each with its own port pair (``scan_in[16:0]``,
+``scan_out[16:0]``), stitched by placement after the first global placement. The clock gates pass the clock while
+``scan_en`` is high, and ``test_mode`` bypasses the reset synchronizers. No chain ends on a synchronizer's first
+stage. A shift simulation through every chain checks the chains.
+
+Verification
+------------
+
+The specification and a reference model came before the RTL. Two Murphi models check the ring protocol (see
+Bluestem-HIA protocol models). The self-checking top-level testbench is written from the interface document and
+this specification. Its runs and what each covers are listed in the verification document, and the review
+findings with the run that covers each are in the design review.
