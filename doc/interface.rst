@@ -51,8 +51,9 @@ R        axi_rid[3:0], axi_rdata[127:0], axi_rresp[1:0], axi_rlast, axi_rvalid (
 
 Every request has AxSIZE = 4 (16 bytes), AxBURST = INCR, AxLOCK = 0, AxCACHE = 0011, AxPROT = 000 and
 AxQOS = 0. Every address is a multiple of 16. No burst is longer than 16 beats, and no burst crosses a 256-byte
-address boundary, so none crosses 4 KB. Write data follow the order of their AW requests, and W beats never
-lead their AW request. The block keeps ``axi_bready`` and ``axi_rready`` high outside reset.
+address boundary, so none crosses 4 KB. Write data follow the order of their AW requests. As AXI4 requires, the
+block does not wait for AWREADY before it drives WVALID, so a W beat may reach the port before, with or after its
+AW request. The block keeps ``axi_bready`` and ``axi_rready`` high outside reset.
 
 ===== ======= ================================================= ============================================
 ID    Channel Transfer                                          Burst
@@ -166,8 +167,9 @@ leave at least one descriptor free, because HEAD = TAIL means that the block own
 descriptors in ring order and writes each back in that order. HEAD advances past a descriptor once its
 writeback has an OKAY response. Software may then reuse it.
 
-The block reads a descriptor only after the TAIL write that posts it. It fetches up to four descriptors of a
-ring in one burst that ends at the earlier of TAIL and the end of the aligned group of four indices.
+The block reads a descriptor only after the TAIL write that posts it. It keeps at most four fetched and unused
+descriptors of a ring, and fetches them in bursts that end at the earliest of TAIL, the end of the aligned group
+of four indices and the end of that free space.
 
 Transmit
 ~~~~~~~~

@@ -120,8 +120,9 @@ Prefetcher
 The prefetcher keeps four descriptors of every ring in the two 128x64 memories, which hold the low and high 64
 bits of a descriptor at address {direction, ring, slot}, with slot equal to the descriptor index modulo four.
 Each ring has an issued, a fetched and a consumed pointer. One fetch is in flight per ring. A fetch reads from
-the issued pointer to the earlier of TAIL, sampled when the read is issued, and the end of the aligned group of
-four, so it never crosses the ring's end or a 4 KB boundary and never reads a descriptor that is not yet posted.
+the issued pointer to the earliest of TAIL, sampled when the read is issued, the end of the aligned group of
+four and the queue's free space, so it never crosses the ring's end or a 4 KB boundary, never reads a descriptor
+that is not yet posted and never overwrites one that is not yet used.
 The fetched pointer advances when the burst has been written, and a descriptor is shown to its consumer only
 then. A burst with an error response is dropped whole and stops its ring.
 
