@@ -198,8 +198,9 @@ ends in it, with COUNT, EOF set if the frame ended in it, and ERR set if any of 
 frame starts in the next descriptor. The block never writes past a buffer's Length, and writes a buffer's
 bytes only with their own strobes.
 
-A packet waits in staging until the ring has a descriptor. Its credit is returned when all its bytes have been
-written to memory (their B responses need not have arrived). A ring without a descriptor holds back only its own
+A packet waits in staging until the ring has a descriptor. Its credit is returned when all its bytes have left
+staging, either on the W channel or into the ring's trailing partial beat, which waits for the ring's next packet
+or for the end of the frame or buffer. Their B responses need not have arrived. A ring without a descriptor holds back only its own
 packet and credit, and a packet that fills one buffer and spills into the next waits, with its remaining bytes
 staged, until the next descriptor is posted. Other rings are not held up.
 
