@@ -100,7 +100,11 @@ written with the memory's bit mask so that BASE_LO and BASE_HI can be written ap
 State is banked by direction and read by each requester through a registered ring index and a two-level
 multiplexer with a register between the levels. Updates are written one cycle later under a decoded per-ring
 enable. A ring that a requester has picked is held out of that requester's next pick until the update is
-written, four cycles after the pick, which costs nothing at one packet every 17 cycles. A credit return and a
+written, four cycles after the pick, which costs nothing at one packet every 17 cycles. The stage that computes
+the update checks again the state that it read (a credit above zero and a fetched descriptor for the scheduler,
+no fetch in flight and an unfetched posted descriptor for the prefetcher) and drops the pick otherwise, because
+the registered eligibility flags that made the pick lag the update by a cycle. The ring pipeline protocol model
+shows that the hold-out alone does not prevent a second send on one credit. A credit return and a
 credit use of one counter in one cycle are merged arithmetically.
 
 Transmit credits arrive on ``sw_tx_crd_valid`` and ``sw_tx_crd_hopid``. The port is registered, the HopID is
