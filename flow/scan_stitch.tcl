@@ -1,0 +1,210 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+load_stage 4_place
+set block [ord::get_db_block]
+set db_units [$block getDbUnitsPerMicron]
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# scan flops by clock
+set clk_flops {}
+set pclk_flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set entry [list $inst {*}[center $inst]]
+    switch [clock_root [$inst findITerm CLK]] {
+        clk  { lappend clk_flops $entry }
+        pclk { lappend pclk_flops $entry }
+        default { error "scan flop [$inst getName] has no clock port" }
+    }
+}
+
+# A chain runs east along the lower half of its region and back west along the upper half,
+# so it starts and ends near its pins on the west edge.
+proc serpentine {entries} {
+    set entries [lsort -integer -index 2 $entries]
+    set half [expr {[llength $entries] / 2}]
+    set lower [lsort -integer -index 1 [lrange $entries 0 [expr {$half - 1}]]]
+    set upper [lsort -integer -decreasing -index 1 [lrange $entries $half end]]
+    return [concat $lower $upper]
+}
+
+# chains 0 to 15 in bands of equal count from south to north, chain 16 in pclk
+set clk_flops [lsort -integer -index 2 $clk_flops]
+set total [llength $clk_flops]
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set first [expr {$chain * $total / $scan_chains}]
+    set last [expr {($chain + 1) * $total / $scan_chains - 1}]
+    lappend chains [serpentine [lrange $clk_flops $first $last]]
+}
+lappend chains [serpentine $pclk_flops]
+
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc place_near {inst x y} {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# The outputs are tied low in the RTL: the tie and its buffer come out.
+proc remove_tie {net} {
+    set driver [net_driver $net]
+    while {$driver ne ""} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(TIE|BUF|HB)} $master]} {
+            error "scan output [$net getName] is driven by logic ($master)"
+        }
+        $driver disconnect
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                incr loads [llength [[$iterm getNet] getITerms]]
+            }
+        }
+        if {$loads > 0} {
+            break
+        }
+        set inputs [input_iterms $inst]
+        set next ""
+        if {[llength $inputs] == 1 && [[lindex $inputs 0] getNet] ne "NULL"} {
+            set upstream [[lindex $inputs 0] getNet]
+            [lindex $inputs 0] disconnect
+            set next [net_driver $upstream]
+            if {[llength [$upstream getITerms]] > 1 || [llength [$upstream getBTerms]] > 0} {
+                set next ""
+            }
+        }
+        odb::dbInst_destroy $inst
+        set driver $next
+    }
+}
+
+# stitch
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set chain_file [open [file join $results scan_chains.txt] w]
+puts $chain_file "# chain clock scan_in scan_out length, then its cells from scan_in to scan_out"
+puts $chain_file "# every cell shifts from SI and drives the next from QN, so a chain inverts once per cell"
+set se_sinks {}
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set flops [lindex $chains $chain]
+    set clock [expr {$chain == $scan_pclk_chain ? "pclk" : "clk"}]
+    puts $chain_file "chain $chain $clock scan_in\[$chain\] scan_out\[$chain\] [llength $flops]"
+    set previous [port_net scan_in\[$chain\]]
+    foreach entry $flops {
+        set inst [lindex $entry 0]
+        [$inst findITerm SI] connect $previous
+        lappend se_sinks [list [$inst findITerm SE] [lindex $entry 1] [lindex $entry 2]]
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block [$inst getName]_qn]
+            [$inst findITerm QN] connect $previous
+        }
+        puts $chain_file "  [string map {\\ {}} [$inst getName]]"
+    }
+
+    # the last cell drives the port through a buffer of its own
+    set out_net [port_net scan_out\[$chain\]]
+    remove_tie $out_net
+    set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out_net
+    place_near $buffer {*}[lrange [lindex $flops end] 1 2]
+}
+close $chain_file
+
+# scan enable tree
+# Leaves drive runs of 24 neighbours along the chains, and each level above takes runs of
+# eight buffers of the level below, up to one root beside the pin. Clock gates join the nearest leaf.
+set scan_en_net [port_net scan_en]
+set gate_sinks {}
+foreach iterm [$scan_en_net getITerms] {
+    lappend gate_sinks [list $iterm {*}[center [$iterm getInst]]]
+    $iterm disconnect
+}
+
+proc mean_point {points} {
+    set x 0
+    set y 0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 1]}]
+        set y [expr {$y + [lindex $point 2]}]
+    }
+    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+proc buffer_level {sinks size master prefix} {
+    set block [ord::get_db_block]
+    set inputs {}
+    for {set start 0} {$start < [llength $sinks]} {incr start $size} {
+        set group [lrange $sinks $start [expr {$start + $size - 1}]]
+        set name ${prefix}_[llength $inputs]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        set net [odb::dbNet_create $block $name]
+        [$buffer findITerm Y] connect $net
+        foreach sink $group {
+            [lindex $sink 0] connect $net
+        }
+        set point [mean_point $group]
+        place_near $buffer {*}$point
+        lappend inputs [list [$buffer findITerm A] {*}$point]
+    }
+    return $inputs
+}
+
+set leaves [buffer_level $se_sinks 24 BUFx4_ASAP7_75t_R scan_en_leaf]
+
+foreach sink $gate_sinks {
+    lassign $sink iterm x y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+        set distance [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best [lindex $leaf 0]
+            set best_distance $distance
+        }
+    }
+    $iterm connect [[[$best getInst] findITerm Y] getNet]
+}
+
+set level 1
+set inputs $leaves
+set tree "[llength $leaves]"
+while {[llength $inputs] > 8} {
+    set inputs [buffer_level $inputs 8 BUFx8_ASAP7_75t_R scan_en_level$level]
+    set tree "[llength $inputs] $tree"
+    incr level
+}
+set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] scan_en_root]
+[$root findITerm A] connect $scan_en_net
+set trunk_net [odb::dbNet_create $block scan_en_root]
+[$root findITerm Y] connect $trunk_net
+foreach input $inputs {
+    [lindex $input 0] connect $trunk_net
+}
+set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+place_near $root [expr {[$pin_box xMax] + 2 * $db_units}] [$pin_box yMin]
+
+global_connect
+puts "chains: [llength $chains], lengths: [lmap chain $chains {llength $chain}]"
+puts "scan enable buffers by level from the root: 1 $tree, with [llength $se_sinks] scan cells and [llength $gate_sinks] other loads"
+
+save_stage 5_scan_stitch

@@ -1,0 +1,185 @@
+set design hia
+set platform [file join $::env(FLOW_HOME) platforms asap7]
+set results $::env(PNR_DIR)
+
+# kit
+set tech_lef [file join $platform lef asap7_tech_1x_201209.lef]
+set vt_tags {R L SL}
+set vt_names {RVT LVT SLVT}
+set macro_masters {fakeregfile_128x64 fakeregfile_32x46}
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+proc read_lefs {} {
+    global platform tech_lef vt_tags macro_masters
+    read_lef $tech_lef
+    foreach tag $vt_tags {
+        read_lef [file join $platform lef asap7sc7p5t_28_${tag}_1x_220121a.lef]
+    }
+    foreach macro $macro_masters {
+        read_lef [file join $platform lef $macro.lef]
+    }
+}
+
+# slow corner: SS, 0.63 V, 100 C
+proc read_libraries {} {
+    global platform vt_names macro_masters
+    set lib_dir [file join $platform lib NLDM]
+    foreach vt $vt_names {
+        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+        foreach group {INVBUF_*_220122 SIMPLE_*_211120 AO_*_211120 OA_*_211120} {
+            set name [string map [list * ${vt}_SS_nldm] $group]
+            read_liberty $lib_dir/asap7sc7p5t_$name.lib.gz
+        }
+    }
+    # the macros ship a typical view only
+    foreach macro $macro_masters {
+        read_liberty $lib_dir/$macro.lib
+    }
+}
+
+# constraints, with their derates, and wire estimates
+proc read_timing_setup {} {
+    global platform
+    read_sdc $::env(PNR_SDC)
+    source [file join $platform setRC.tcl]
+    # M8 and M9 carry no resistance in the platform's tables, which stops the drop analysis
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# cells kept out of optimization, as in synthesis
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *DC_ASAP7*}
+
+# routing
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set supply_pin_layer M9
+
+# macro keep-out: rows stop this far from every macro edge
+set macro_halo 1.08
+
+proc find_macro {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "macro $pattern: [llength $found] instances match"
+    }
+    return [lindex $found 0]
+}
+
+proc save_stage {name} {
+    global results
+    write_db [file join $results $name.odb]
+    write_def [file join $results $name.def]
+}
+
+proc load_stage {name} {
+    global results
+    read_libraries
+    read_db [file join $results $name.odb]
+}
+
+# scan twin of a flop: {master needs_inverter}, empty where none
+proc scan_twin {master_name} {
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {
+        return [list SDFHx${drive}_ASAP7_75t_$vt 0]
+    }
+    if {[regexp {^DFFLQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {
+        return [list SDFLx${drive}_ASAP7_75t_$vt 0]
+    }
+    if {[regexp {^DFFHQx4_ASAP7_75t_(R|L|SL)$} $master_name -> vt]} {
+        return [list SDFHx4_ASAP7_75t_$vt 1]
+    }
+    if {[regexp {^DFFLQx4_ASAP7_75t_(R|L|SL)$} $master_name -> vt]} {
+        return [list SDFLx4_ASAP7_75t_$vt 1]
+    }
+    return {}
+}
+
+# scan
+set scan_chains 16
+set scan_pclk_chain 16
+set sync_first_stage_pattern *sync*stage1*
+
+proc is_flop {inst} {
+    set master [[$inst getMaster] getName]
+    return [regexp {^(DFF|SDF)} $master]
+}
+
+proc input_iterms {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# the port whose clock reaches this pin through buffers, inverters and clock gates
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+            continue
+        }
+        set inputs [input_iterms $inst]
+        if {[llength $inputs] != 1} {
+            return ""
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return ""
+}
+
+# A first stage takes its data from a register of another clock, through buffers or inverters at most.
+proc is_sync_first_stage {inst clock} {
+    global sync_first_stage_pattern
+    if {[string match $sync_first_stage_pattern [$inst getName]]} {
+        return 1
+    }
+    set net [[$inst findITerm D] getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return 0
+        }
+        set source [$driver getInst]
+        if {[is_flop $source]} {
+            return [expr {[clock_root [$source findITerm CLK]] ne $clock}]
+        }
+        set inputs [input_iterms $source]
+        if {[llength $inputs] != 1} {
+            return 0
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return 0
+}
