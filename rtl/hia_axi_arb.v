@@ -103,7 +103,7 @@ module hia_axi_arb (
         .out_data  (ar_out_data)
     );
 
-    assign axi_arvalid = ar_out_valid & ~rst;
+    assign axi_arvalid = ar_out_valid;
     assign axi_arid = {3'b000, ar_out_data[56]};
     assign axi_araddr = ar_out_data[55:8];
     assign axi_arlen = ar_out_data[7:0];
@@ -115,6 +115,7 @@ module hia_axi_arb (
     assign axi_arqos = 4'd0;
 
     // read data
+    reg         r_ready_q;
     reg         r_valid_q;
     reg [3:0]   r_id_q;
     reg [127:0] r_data_q;
@@ -122,14 +123,17 @@ module hia_axi_arb (
     reg         r_last_q;
 
     always @(posedge clk) begin
-        r_valid_q <= axi_rvalid & ~rst;
+        r_valid_q <= axi_rvalid & r_ready_q;
         r_id_q <= axi_rid;
         r_data_q <= axi_rdata;
         r_resp_q <= axi_rresp;
         r_last_q <= axi_rlast;
     end
 
-    assign axi_rready = ~rst;
+    always @(posedge clk)
+        r_ready_q <= ~rst;
+
+    assign axi_rready = r_ready_q;
 
     assign pf_r_valid = r_valid_q & (r_id_q == 4'd0);
     assign pf_r_data = r_data_q;
@@ -170,7 +174,7 @@ module hia_axi_arb (
         .out_data  (aw_out_data)
     );
 
-    assign axi_awvalid = aw_out_valid & ~rst;
+    assign axi_awvalid = aw_out_valid;
     assign axi_awid = {3'b000, aw_out_data[56]};
     assign axi_awaddr = aw_out_data[55:8];
     assign axi_awlen = aw_out_data[7:0];
@@ -231,23 +235,27 @@ module hia_axi_arb (
         .out_data  (w_out_data)
     );
 
-    assign axi_wvalid = w_out_valid & ~rst;
+    assign axi_wvalid = w_out_valid;
     assign axi_wdata = w_out_data[144:17];
     assign axi_wstrb = w_out_data[16:1];
     assign axi_wlast = w_out_data[0];
 
     // write responses
+    reg       b_ready_q;
     reg       b_valid_q;
     reg [3:0] b_id_q;
     reg [1:0] b_resp_q;
 
     always @(posedge clk) begin
-        b_valid_q <= axi_bvalid & ~rst;
+        b_valid_q <= axi_bvalid & b_ready_q;
         b_id_q <= axi_bid;
         b_resp_q <= axi_bresp;
     end
 
-    assign axi_bready = ~rst;
+    always @(posedge clk)
+        b_ready_q <= ~rst;
+
+    assign axi_bready = b_ready_q;
 
     assign rx_b_valid = b_valid_q & (b_id_q == 4'd0);
     assign rx_b_resp = b_resp_q;
