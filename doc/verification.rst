@@ -1,0 +1,203 @@
+Bluestem-HIA verification
+=========================
+
+The block is verified at its ports by one self-checking testbench, ``hia_tb``. It was written from the
+interface specification (Bluestem-HIA interface) alone, and it checks the RTL against that document and
+nothing else. The same testbench is the sign-off bench, so it runs in Verilator with ``--binary --timing``
+and in the four-state simulator, reads no file, calls no DPI routine and looks at nothing inside ``dut``.
+
+Testbench
+---------
+
+The testbench contains the design under test, a memory model on the AXI4 manager port, a switch model on
+the two switch streams and an APB4 driver, all joined by a scoreboard that runs once a cycle on the falling
+edge of ``clk``.
+
+================================ ========================================================================
+File                             Contents
+================================ ========================================================================
+``tb/hia_ref.sv``                Package ``hia_ref``: sparse memory, random numbers, HEC, descriptor and
+                                 status encoding, the reference model of both directions, the write rules
+                                 of the register map, the scoreboard and the credit accounting
+``tb/hia_tb_axi.sv``             AXI4 memory model with its protocol checks and error injection
+``tb/hia_tb_switch.sv``          Switch model with its stream checks and credit handling
+``tb/hia_tb.sv``                 Top ``hia_tb``: clocks, resets, the APB driver, the driver software that
+                                 posts descriptors, and the twelve runs
+================================ ========================================================================
+
+Simulation also needs the macro models in ``macros/`` and the clock-gate cell model in ``tb/cells/``.
+The sign-off tool supplies kit cells itself, so ``tb/cells`` is given to the simulators by ``tools/sim.mk``
+and not listed in ``design.json``.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+``clk`` takes its period from ``+period_ns`` (0.943 ns by default). ``pclk`` runs at 5 ns and starts
+1.237 ns after time zero, so its edges drift against those of ``clk``. ``test_mode``, ``scan_en`` and
+``scan_in`` are held at 0. ``scan_out`` is not checked, because the scan chains drive it in the netlist.
+Both resets are asserted at time zero and released separately. The resets run asserts and releases each of
+them again at times that are not aligned to either clock.
+
+AXI4 memory model
+~~~~~~~~~~~~~~~~~
+
+The model keeps memory as 16-byte lines with a background pattern where nothing was written, over the
+full 48-bit address space. Requests wait a random latency before their responses. Read responses of
+different IDs are interleaved beat by beat in some runs, and write responses of different IDs are
+reordered. Per run, the fabric can stall every ready at random. An error region names a kind of transfer
+(descriptor fetch, frame read, data write or writeback), an address range and SLVERR or DECERR. A failed
+read beat returns random data, so a descriptor taken from it would point the block at memory that the
+scoreboard does not expect it to touch. A failed write is not stored.
+
+The model fails the run on any of the following.
+
+* A request with an ID other than 0 or 1, AxSIZE other than 4, a burst type other than INCR, AxLOCK,
+  AxCACHE, AxPROT or AxQOS other than the specified values, or an address that is not a multiple of 16.
+* A burst of more than 16 beats, a burst that crosses 4 KB, or a frame read or data write that crosses a
+  256-byte boundary.
+* A channel whose valid falls, or whose payload changes, before its ready.
+* A W beat that is transferred before its AW request, or WLAST on the wrong beat.
+* ``axi_bready`` or ``axi_rready`` low outside reset, or any valid high after the eighth cycle of a reset
+  of the ``clk`` domain.
+
+Switch model
+~~~~~~~~~~~~
+
+On the receive stream the model sends packets from one queue per HopID. It sends a packet only while it
+holds a credit for the HopID, except for packets that a run marks as sent without credit. Header bits
+127:32 and bit 27, and the unused lanes of the last beat, carry random values that the block must ignore.
+The HEC is always valid. Some runs leave gaps before headers and between beats. Credits returned on
+``sw_rx_crd_*`` are counted per HopID. When a receive ring goes idle after a disable, the switch forgets the
+credits it holds for that HopID, because the enable that follows grants a new one.
+
+On the transmit stream the model checks the header (bits 127:32 and 27 zero, HEC), the number of payload
+beats, ``sw_tx_last``, that valid stays high from header to last beat and that a beat does not change while
+``sw_tx_ready`` is low. It grants transmit credits per HopID so that at most a run-given number are
+outstanding, and returns each one a few cycles after the packet that used it. Runs can also send credits
+that the block must drop.
+
+APB driver
+~~~~~~~~~~
+
+Every access has a setup phase and an access phase and waits for PREADY. A write is first judged by the
+write rules of the specification, section Registers, and the PSLVERR seen must match. Writes that succeed
+update a copy of the ring registers, against which reads are checked. A failed read must return 0.
+
+Reference model and scoreboard
+------------------------------
+
+The software model builds descriptors with random values in every ignored field (buffer address bits
+63:48, flag bits 15:1, the old status) and writes them to memory before it writes TAIL. Frames are random
+bytes at any byte address. The scoreboard then predicts the following.
+
+=========================== ==================================================================================
+Item                        Prediction and check
+=========================== ==================================================================================
+Transmit packets            For each ring, the packets of its frames in ring order. Length, PDF (SOF or EOF),
+                            HopID, HEC and every payload byte are compared. Rings may interleave in any order.
+Transmit credits            Packets sent on a HopID never exceed the credits granted to it, and STATUS.CREDIT
+                            equals granted minus used when traffic stops.
+Frame reads                 Every read lies inside a posted frame of a ring that is not idle. Its data have
+                            arrived before the frame's writeback is issued.
+Receive buffers             The packets of each ring fill its buffers in order. A buffer is complete when it
+                            is full or its frame ends. Every strobed byte lies inside a posted buffer and
+                            below its final COUNT, and the buffer holds exactly the expected bytes.
+Descriptor fetches          A fetch starts at the next unfetched descriptor, stays in its aligned group of
+                            four and never passes the TAIL written so far.
+Writebacks                  One beat with WSTRB F000 (hex) per descriptor, in ring order, with DONE, ERR, EOF
+                            and COUNT as predicted. A receive writeback is issued only after every data write
+                            into its buffer has its response. A transmit writeback is issued only after the
+                            last beat of the frame's last packet.
+HEAD                        Never ahead of the writebacks with an OKAY response, and equal to their count
+                            when traffic stops.
+Failed transfers            The ring stops with ERROR and IRQ_PENDING after a failed fetch or writeback, with
+                            HEAD on that descriptor and no fetch issued after the failure. A failed frame
+                            read ends its frame at the packet that held the failed beat. A failed data
+                            write sets ERR only in the status of its own buffer.
+Receive credits             Per HopID, credits returned never exceed enables plus packets. When traffic
+                            stops they are equal, less the packets sent without credit into occupied staging.
+Counters                    RX_DISCARD, RX_OVERRUN and TX_CRD_DROP against the events the runs caused.
+Interrupts                  The wire rises after the writeback response of a flagged descriptor, TIMEOUT x 64
+                            cycles after the first writeback, or after an error, and IRQ_WIRES reads ``irq``.
+=========================== ==================================================================================
+
+A run prints ``BENCH FAIL`` with the cycle and the reason at the first mismatch and stops with
+``$fatal``. A watchdog ends every run that exceeds its cycle budget. A run that completes prints
+``BENCH PASS`` as its last line.
+
+Runs
+----
+
+Each run is selected by ``+test=NAME`` and may take ``+seed=N`` (1 by default).
+
+============== ==================================================================================================
+Run            Coverage
+============== ==================================================================================================
+workload       Every ring in both directions at once, frames of 1 KB to 4 KB at random byte offsets, ample
+               credits, AXI latency 8 to 64 cycles. Prints ``tx_packet_cycles`` and ``rx_packet_cycles``
+               (D2, D10). This run gives the activity for power.
+one_credit     Two transmit rings alternating on one credit each, credit returned at once (D1). Then every
+               transmit ring on one credit at byte offset 5, printing ``tx_one_credit_packet_cycles`` (e).
+short_frames   256-byte frames in both directions, printing ``short_frame_packet_cycles`` and one figure per
+               direction (D10).
+offsets        Transmit frames of 1 to 1,030 bytes at every byte offset 0 to 15. Receive buffers at every
+               offset, 1,500-byte frames into 1 KB buffers, packets split over 100-byte buffers, buffers that
+               a packet fills exactly before its frame ends, frames of 1 to 16 bytes (D2, D5). Rings of eight
+               descriptors wrap many times. Stalls on every channel, read interleaving, gaps on receive.
+resets         ``presetn`` alone in mid-traffic after an odd and an even number of accesses, with the next
+               access presented in the first ``pclk`` cycle, and with a write in flight. ``rst_n`` alone in
+               mid-traffic after an odd and an even number of accesses, accesses during the reset, an access
+               in the first cycle after the release, a write in flight at the reset, reset values, and
+               traffic after the reset (D7).
+registers      Reset values, field masks of every register of every ring, byte strobes, ignored address bits,
+               unlisted addresses, and every write rule: BASE_LO, BASE_HI and HOP of an enabled ring, SIZE 15,
+               ENABLE on a ring that is not IDLE, a duplicate HOPID in one direction but not across them, TAIL
+               of a disabled ring and TAIL not below the ring size, HEAD and the read-only registers (D8).
+errors         SLVERR and DECERR on descriptor fetch (first beat and middle of a burst), frame read, data
+               write and writeback, in both directions where they apply, then recovery by disable, IDLE and
+               enable (d).
+interrupts     Descriptor flag on a wire shared by a transmit and a receive ring, IRQ_EN low while pending,
+               moderation with TIMEOUT 3 and 1 and after a clear, every ring on its own reversed vector.
+credits        Transmit ring without credit, then one credit at a time, credit count at 255, dropped credits,
+               unmatched HopIDs, overrun of occupied staging, HopID change only on a disabled ring, a
+               duplicate HopID refused (D8).
+starve         A receive ring without descriptors and a ring whose packet outlasts its only buffer, beside
+               rings at full rate (D3, b).
+disable        Transmit ring disabled in the middle of a frame and while a frame waits for credit, receive
+               ring disabled in the middle of a frame, receive ring disabled with a staged packet and given
+               a new HopID, each enabled again and run (c).
+prefetch       AXI read latency of 100 to 300 cycles with TAIL written one descriptor at a time (D4), rings
+               based 64 and 128 bytes below a 4 KB boundary (D6), rings of four descriptors kept full, and
+               descriptors 2 and 3 posted after stale values sat in memory (a).
+============== ==================================================================================================
+
+Conservation of receive credits per HopID, the counters, HEAD, ERROR and CREDIT of every enabled ring are
+checked at the end of every run that does not stop earlier. D9 concerns scan and is verified by the scan
+shift simulation, not by this testbench.
+
+Throughput
+----------
+
+The switch model records the cycle of every header beat it sends or receives. A figure is the number of
+cycles between two headers that are a given count apart, divided by that count. The workload run measures
+packets 100 to 1,100 in each direction, so the first packets, which wait for descriptors and the first
+frame reads, are left out, and every ring still has frames queued at the end of the window. The other runs
+use packets 100 to 600. During the workload run every ready is high and AXI responses arrive within 64
+cycles. The runs report the figures and do not judge them. They still fail on any data error.
+
+Running
+-------
+
+``make bench`` builds the testbench with Verilator in ``build/bench`` and runs every run. A second target
+in ``tools/sim.mk`` repeats the runs in the four-state simulator. Both print one line per run with its
+figures or its first failure, and fail if any run fails.
+
+Not covered
+-----------
+
+* Scan shift (D9) and the scan outputs.
+* A credit returned in the cycle a ring is enabled, a packet header in the cycle its ring is disabled, and
+  a counter cleared in the cycle it counts. These need cycle-exact control of internal timing.
+* Counter saturation at 0xFFFF, which takes 65,535 events.
+* Duration of the APB wait states. Only the outcome of each access is checked.
+* ``RINGS`` below 16 is supported by reading CONFIG, but only the default was simulated.
