@@ -8,7 +8,7 @@ to the switch as tunneled packets. Received packets are written into the buffers
 name. Each used descriptor is written back with its status, and the block raises level interrupts.
 
 This document states what is seen at the ports and in the registers. Internal structure is in the
-specification. ``RINGS`` is the number of rings in each direction (16 in this release).
+specification. ``RINGS`` is the number of rings in each direction (12 in this release, read from CONFIG).
 
 Ports
 -----

@@ -2,7 +2,7 @@ Bluestem-HIA specification
 ==========================
 
 Bluestem-HIA is the USB4 host interface adapter of a client application processor. It moves frames between host
-memory and one host router's switch. Software posts 16-byte descriptors on 16 transmit and 16 receive rings and
+memory and one host router's switch. Software posts 16-byte descriptors on 12 transmit and 12 receive rings and
 advances each ring's tail index over APB. The block fetches descriptors in blocks, reads transmit frames over a
 128-bit AXI4 manager, cuts them into tunneled packets for the switch, reassembles received packets into host
 buffers, writes each descriptor back with its status and raises moderated interrupts on 32 level wires. The
@@ -21,19 +21,21 @@ Parameters and sizes
 =================== =============== ===================================================================
 Name                Value           Derivation
 =================== =============== ===================================================================
-``RINGS``           16              Rings per direction. The plan allows 12 to 16, chosen from the cell
-                                    count of the first synthesis. Throughput does not depend on it.
+``RINGS``           12              Rings per direction. The plan allows 12 to 16. The first synthesis
+                                    gave 66,157 cells at 16 and 57,210 at 12, so 12 comes nearest the
+                                    planned 50,000. Throughput does not depend on it.
 Descriptor          16 bytes        64-bit address, 16-bit length, 16-bit flags, 32-bit status
 Ring index          16 bits         Ring size 4 << SIZE descriptors, SIZE 0 to 14
 Ring word           46 bits         BASE bits 47:6 (42 bits) and SIZE (4 bits) in one memory word
-Descriptor queue    128 x 128 bits  2 directions x 16 rings x 4 descriptors
+Descriptor queue    128 x 128 bits  2 directions x 16 ring places x 4 descriptors
 Transmit buffer     128 x 128 bits  8 slots of 256 bytes (2 KB)
-Receive staging     256 x 128 bits  16 rings x 256 bytes (4 KB), in two banks of 128 words
+Receive staging     256 x 128 bits  16 ring places x 256 bytes (4 KB), in two banks of 128 words
 AXI                 128-bit data    48-bit address, 4-bit ID, bursts of at most 16 beats
 Packet              17 beats        1 header beat and up to 16 payload beats of 16 bytes
 =================== =============== ===================================================================
 
-The memories are two-port register files of the kit. One ``fakeregfile_32x46`` holds the ring words, and eight
+The memories keep their planned depth, which leaves the words of rings 12 to 15 unused at ``RINGS`` = 12. The
+memories are two-port register files of the kit. One ``fakeregfile_32x46`` holds the ring words, and eight
 ``fakeregfile_128x64`` hold the descriptor queue (two), the transmit buffer (two) and the receive staging (four).
 Their area is 8 x 280.9 + 102.1 = 2,349 um2.
 

@@ -1,5 +1,5 @@
 module hia #(
-    parameter RINGS = 16
+    parameter RINGS = 12
 ) (
     input          clk,
     input          rst_n,

@@ -1,0 +1,11 @@
+Runs
+====
+
+One line for each run that decided something. Slack figures are at the SS corner with 5% derates and the
+clock uncertainty. Records of the runs are beside this table.
+
+=== ================================= ============== ======== ========= ======== ======== ====== ========== ==============
+No. Run                               Stage reached  WNS (ps) TNS (ps)  Hold(ps) Overflow DRC    Area (um2) Record
+=== ================================= ============== ======== ========= ======== ======== ====== ========== ==============
+1   first synthesis, RINGS 16 and 12  synthesis      \-       \-        \-       \-       \-     9,368      001
+=== ================================= ============== ======== ========= ======== ======== ====== ========== ==============
