@@ -216,8 +216,10 @@ Interrupts and moderation
 
 A ring's IRQ_PENDING is set when a descriptor with the IRQ flag has been written back, when the ring stops
 with ERROR, or by moderation. With TIMEOUT not zero, the first writeback after IRQ_PENDING was last clear
-starts the ring's timer, and IRQ_PENDING is set when the timer reaches TIMEOUT x 64 cycles of ``clk``. The timer
-stops and clears when IRQ_PENDING is set. Software clears IRQ_PENDING by writing 1 to it.
+starts the ring's timer, which counts the ticks of a free-running divider of 64 ``clk`` cycles shared by all
+rings. IRQ_PENDING is set at the TIMEOUT-th tick, so between (TIMEOUT - 1) x 64 and TIMEOUT x 64 cycles after
+that writeback's response, plus up to 16 cycles of pipeline. The timer stops and clears when IRQ_PENDING is
+set. Software clears IRQ_PENDING by writing 1 to it.
 
 Enable, disable and errors
 --------------------------
