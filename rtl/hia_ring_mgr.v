@@ -65,43 +65,384 @@ module hia_ring_mgr #(
     output [31:0] irq
 );
 
-    assign reg_rsp_valid = 0;
-    assign reg_rsp_rdata = 0;
-    assign reg_rsp_err = 0;
-    assign tx_run = 0;
-    assign rx_run = 0;
-    assign tx_start = 0;
-    assign rx_start = 0;
-    assign tx_tail = 0;
-    assign rx_tail = 0;
-    assign tx_size = 0;
-    assign rx_size = 0;
-    assign tx_hopid = 0;
-    assign tx_sof_pdf = 0;
-    assign tx_eof_pdf = 0;
-    assign rx_hopid = 0;
-    assign rx_eof_pdf = 0;
-    assign tx_credit_avail = 0;
-    assign base_gnt = 0;
-    assign base_valid = 0;
-    assign base_addr = 0;
-    assign tx_wb_ready = 0;
-    assign rx_wb_ready = 0;
-    assign wb_aw_valid = 0;
-    assign wb_aw_addr = 0;
-    assign wb_w_valid = 0;
-    assign wb_w_status = 0;
-    assign irq = 0;
+    // per-ring vectors have 32 entries indexed by {dir, ring}, and the entries of rings from RINGS up
+    // are tied to zero
+    wire [32*54-1:0] cfg_all;
+    wire [32*16-1:0] head_all;
+    wire [32*16-1:0] wb_ptr_all;
+    wire [31:0]      pending_all;
+    wire [31:0]      error_all;
+    wire [31:0]      idle_all;
+    wire [32*8-1:0]  credit_all;
+    wire [31:0]      credit_avail_all;
+    wire [31:0]      credit_accept_all;
+    wire [31:0]      start_all;
+    wire [31:0]      run_all;
+    wire [31:0]      busy_all;
+    wire [31:0]      irq_en_all;
+
+    // register file
+    wire        cfg_we;
+    wire        start_we;
+    wire        pending_clear;
+    wire [4:0]  cfg_sel;
+    wire [53:0] cfg_bus;
+    wire        discard_clear;
+    wire        overrun_clear;
+    wire        credit_drop_clear;
+    wire        reg_rd_en;
+    wire [4:0]  reg_rd_addr;
+    wire        reg_wr_en;
+    wire [4:0]  reg_wr_addr;
+    wire [45:0] reg_wr_data;
+    wire [45:0] reg_wr_mask;
+    wire [45:0] mem_rd_data;
+    wire [15:0] discard_count;
+    wire [15:0] overrun_count;
+    wire [15:0] credit_drop_count;
+    wire [32*81-1:0] state_all;
+    wire [31:0]      enable_all;
+    wire [32*11-1:0] hopid_all;
+
+    hia_ring_mgr_regs #(.RINGS(RINGS)) u_regs (
+        .clk                  (clk),
+        .rst                  (rst),
+        .reg_req_valid        (reg_req_valid),
+        .reg_req_write        (reg_req_write),
+        .reg_req_addr         (reg_req_addr),
+        .reg_req_wdata        (reg_req_wdata),
+        .reg_req_strb         (reg_req_strb),
+        .reg_rsp_valid        (reg_rsp_valid),
+        .reg_rsp_rdata        (reg_rsp_rdata),
+        .reg_rsp_err          (reg_rsp_err),
+        .ring_state           (state_all),
+        .ring_enable          (enable_all),
+        .ring_hopid           (hopid_all),
+        .rx_discard_count     (discard_count),
+        .rx_overrun_count     (overrun_count),
+        .tx_credit_drop_count (credit_drop_count),
+        .irq_wires            (irq),
+        .mem_rd_en            (reg_rd_en),
+        .mem_rd_addr          (reg_rd_addr),
+        .mem_rd_data          (mem_rd_data),
+        .mem_wr_en            (reg_wr_en),
+        .mem_wr_addr          (reg_wr_addr),
+        .mem_wr_data          (reg_wr_data),
+        .mem_wr_mask          (reg_wr_mask),
+        .cfg_we               (cfg_we),
+        .start_we             (start_we),
+        .pending_clear        (pending_clear),
+        .cfg_sel              (cfg_sel),
+        .cfg_bus              (cfg_bus),
+        .discard_clear        (discard_clear),
+        .overrun_clear        (overrun_clear),
+        .credit_drop_clear    (credit_drop_clear)
+    );
+
+    // writeback engine
+    wire        wb_rd_req;
+    wire [4:0]  wb_rd_addr;
+    wire        wb_rd_gnt;
+    wire        ptr_we;
+    wire [4:0]  ptr_sel;
+    wire [15:0] ptr_next;
+    wire        done_valid;
+    wire [4:0]  done_sel;
+    wire        done_ok;
+    wire        done_irq;
+    wire [15:0] done_head;
+    wire [31:0] wb_busy;
+    wire [32*20-1:0] wb_ptr_src;
+    wire [32*20-1:0] head_src;
+
+    hia_ring_mgr_wb u_wb (
+        .clk          (clk),
+        .rst          (rst),
+        .tx_wb_valid  (tx_wb_valid),
+        .tx_wb_ready  (tx_wb_ready),
+        .tx_wb_ring   (tx_wb_ring),
+        .tx_wb_status (tx_wb_status),
+        .tx_wb_irq    (tx_wb_irq),
+        .rx_wb_valid  (rx_wb_valid),
+        .rx_wb_ready  (rx_wb_ready),
+        .rx_wb_ring   (rx_wb_ring),
+        .rx_wb_status (rx_wb_status),
+        .rx_wb_irq    (rx_wb_irq),
+        .ring_run     (run_all),
+        .ring_wb_ptr  (wb_ptr_src),
+        .ring_head    (head_src),
+        .mem_rd_req   (wb_rd_req),
+        .mem_rd_addr  (wb_rd_addr),
+        .mem_rd_gnt   (wb_rd_gnt),
+        .mem_rd_base  (mem_rd_data[45:4]),
+        .ptr_we       (ptr_we),
+        .ptr_sel      (ptr_sel),
+        .ptr_next     (ptr_next),
+        .done_valid   (done_valid),
+        .done_sel     (done_sel),
+        .done_ok      (done_ok),
+        .done_irq     (done_irq),
+        .done_head    (done_head),
+        .wb_aw_valid  (wb_aw_valid),
+        .wb_aw_ready  (wb_aw_ready),
+        .wb_aw_addr   (wb_aw_addr),
+        .wb_w_valid   (wb_w_valid),
+        .wb_w_ready   (wb_w_ready),
+        .wb_w_status  (wb_w_status),
+        .wb_b_valid   (wb_b_valid),
+        .wb_b_resp    (wb_b_resp),
+        .busy         (wb_busy)
+    );
+
+    // base memory: an APB write takes the whole cycle, then APB reads, then the prefetcher and the
+    // writeback engine in turn
+    reg pf_turn;
+    reg base_pending;
+    reg base_valid_q;
+
+    wire mem_free  = ~reg_wr_en & ~reg_rd_en;
+    wire pf_gnt    = mem_free & base_req & (~wb_rd_req | pf_turn);
+    wire wb_gnt    = mem_free & wb_rd_req & (~base_req | ~pf_turn);
+    wire mem_rd_en = reg_rd_en | pf_gnt | wb_gnt;
+
+    wire [4:0] mem_rd_addr = reg_rd_en ? reg_rd_addr : pf_gnt ? base_sel : wb_rd_addr;
+
+    always @(posedge clk)
+        if (rst) begin
+            pf_turn      <= 1'b0;
+            base_pending <= 1'b0;
+            base_valid_q <= 1'b0;
+        end else begin
+            if (pf_gnt)
+                pf_turn <= 1'b0;
+            else if (wb_gnt)
+                pf_turn <= 1'b1;
+            base_pending <= pf_gnt;
+            base_valid_q <= base_pending;
+        end
+
+    assign base_gnt   = pf_gnt;
+    assign base_valid = base_valid_q;
+    assign base_addr  = mem_rd_data[45:4];
+    assign wb_rd_gnt  = wb_gnt;
 
     hia_sram_32x46 u_base_mem (
         .clk     (clk),
-        .rd_en   (1'b0),
-        .rd_addr (5'd0),
-        .rd_data (),
-        .wr_en   (1'b0),
-        .wr_addr (5'd0),
-        .wr_data (46'd0),
-        .wr_mask (46'd0)
+        .rd_en   (mem_rd_en),
+        .rd_addr (mem_rd_addr),
+        .rd_data (mem_rd_data),
+        .wr_en   (reg_wr_en),
+        .wr_addr (reg_wr_addr),
+        .wr_data (reg_wr_data),
+        .wr_mask (reg_wr_mask)
     );
+
+    // moderation prescaler
+    reg [5:0] prescale;
+    reg       tick;
+
+    always @(posedge clk)
+        if (rst) begin
+            prescale <= 6'd0;
+            tick     <= 1'b0;
+        end else begin
+            prescale <= prescale + 6'd1;
+            tick     <= &prescale;
+        end
+
+    // transmit credits, port register then HopID match
+    reg             crd_valid_q;
+    reg [10:0]      crd_hopid_q;
+    reg             crd_check_q;
+    reg [RINGS-1:0] crd_match_q;
+    reg             crd_drop_q;
+
+    always @(posedge clk)
+        if (rst) begin
+            crd_valid_q <= 1'b0;
+            crd_check_q <= 1'b0;
+            crd_drop_q  <= 1'b0;
+        end else begin
+            crd_valid_q <= sw_tx_crd_valid;
+            crd_check_q <= crd_valid_q;
+            crd_drop_q  <= crd_check_q & ~|credit_accept_all;
+        end
+
+    always @(posedge clk)
+        crd_hopid_q <= sw_tx_crd_hopid;
+
+    genvar r;
+    generate
+        for (r = 0; r < RINGS; r = r + 1) begin : credit_match
+            always @(posedge clk)
+                if (rst)
+                    crd_match_q[r] <= 1'b0;
+                else
+                    crd_match_q[r] <= crd_valid_q & enable_all[r] & (hopid_all[r*11 +: 11] == crd_hopid_q);
+        end
+    endgenerate
+
+    // global counters
+    reg discard_event;
+    reg overrun_event;
+
+    always @(posedge clk)
+        if (rst) begin
+            discard_event <= 1'b0;
+            overrun_event <= 1'b0;
+        end else begin
+            discard_event <= rx_discard;
+            overrun_event <= rx_overrun;
+        end
+
+    hia_ring_mgr_counter u_discard_count (
+        .clk   (clk),
+        .rst   (rst),
+        .clear (discard_clear),
+        .add   (discard_event),
+        .count (discard_count)
+    );
+
+    hia_ring_mgr_counter u_overrun_count (
+        .clk   (clk),
+        .rst   (rst),
+        .clear (overrun_clear),
+        .add   (overrun_event),
+        .count (overrun_count)
+    );
+
+    hia_ring_mgr_counter u_credit_drop_count (
+        .clk   (clk),
+        .rst   (rst),
+        .clear (credit_drop_clear),
+        .add   (crd_drop_q),
+        .count (credit_drop_count)
+    );
+
+    // per-ring state
+    wire [31:0] cfg_hit   = 32'd1 << cfg_sel;
+    wire [31:0] ptr_hit   = 32'd1 << ptr_sel;
+    wire [31:0] done_hit  = 32'd1 << done_sel;
+    wire [31:0] fetch_hit = 32'd1 << fetch_err_sel;
+    wire [15:0] take_hit    = 16'd1 << tx_credit_take_ring;
+    wire [15:0] restore_hit = 16'd1 << tx_credit_restore_ring;
+
+    genvar i;
+    generate
+        for (i = 0; i < 32; i = i + 1) begin : ring
+            if (i % 16 < RINGS) begin : slot
+                hia_ring_mgr_ring #(
+                    .TX           (i < 16),
+                    .VECTOR_RESET (i)
+                ) u_ring (
+                    .clk            (clk),
+                    .rst            (rst),
+                    .test_en        (test_en),
+                    .cfg_we         (cfg_we & cfg_hit[i]),
+                    .cfg_bus        (cfg_bus),
+                    .start_we       (start_we & cfg_hit[i]),
+                    .pending_clear  (pending_clear & cfg_hit[i]),
+                    .wb_ptr_we      (ptr_we & ptr_hit[i]),
+                    .wb_ptr_next    (ptr_next),
+                    .done_valid     (done_valid & done_hit[i]),
+                    .done_ok        (done_ok),
+                    .done_irq       (done_irq),
+                    .done_head      (done_head),
+                    .fetch_err      (fetch_err_valid & fetch_hit[i]),
+                    .tick           (tick),
+                    .busy           (busy_all[i]),
+                    .credit_match   (i < 16 ? crd_match_q[i % 16] : 1'b0),
+                    .credit_take    (i < 16 ? tx_credit_take & take_hit[i % 16] : 1'b0),
+                    .credit_restore (i < 16 ? tx_credit_restore & restore_hit[i % 16] : 1'b0),
+                    .cfg            (cfg_all[i*54 +: 54]),
+                    .head           (head_all[i*16 +: 16]),
+                    .wb_ptr         (wb_ptr_all[i*16 +: 16]),
+                    .pending        (pending_all[i]),
+                    .error          (error_all[i]),
+                    .idle           (idle_all[i]),
+                    .credit         (credit_all[i*8 +: 8]),
+                    .credit_avail   (credit_avail_all[i]),
+                    .credit_accept  (credit_accept_all[i]),
+                    .start          (start_all[i]),
+                    .run            (run_all[i])
+                );
+
+                if (i < 16) begin : tx_busy_sum
+                    assign busy_all[i] = tx_busy[i] | pf_busy[i] | wb_busy[i];
+                end else begin : rx_busy_sum
+                    assign busy_all[i] = rx_busy[i - 16] | pf_busy[RINGS + i - 16] | wb_busy[i];
+                end
+            end else begin : absent
+                assign cfg_all[i*54 +: 54]  = 54'd0;
+                assign head_all[i*16 +: 16] = 16'd0;
+                assign wb_ptr_all[i*16 +: 16] = 16'd0;
+                assign pending_all[i]       = 1'b0;
+                assign error_all[i]         = 1'b0;
+                assign idle_all[i]          = 1'b1;
+                assign credit_all[i*8 +: 8] = 8'd0;
+                assign credit_avail_all[i]  = 1'b0;
+                assign credit_accept_all[i] = 1'b0;
+                assign start_all[i]         = 1'b0;
+                assign run_all[i]           = 1'b0;
+                assign busy_all[i]          = 1'b0;
+            end
+
+            // views for the requesters
+            wire [53:0] cfg = cfg_all[i*54 +: 54];
+
+            assign state_all[i*81 +: 81] = {credit_all[i*8 +: 8], error_all[i], idle_all[i], pending_all[i],
+                                            head_all[i*16 +: 16], cfg};
+            assign enable_all[i]         = cfg[0];
+            assign irq_en_all[i]         = cfg[1];
+            assign hopid_all[i*11 +: 11] = cfg[17:7];
+            assign wb_ptr_src[i*20 +: 20] = {cfg[37:34], wb_ptr_all[i*16 +: 16]};
+            assign head_src[i*20 +: 20]   = {cfg[37:34], head_all[i*16 +: 16]};
+        end
+    endgenerate
+
+    // interrupt wires
+    wire [31:0] active = pending_all & irq_en_all;
+    reg  [31:0] irq_q;
+    wire [31:0] irq_next;
+
+    genvar w;
+    generate
+        for (w = 0; w < 32; w = w + 1) begin : wire_or
+            localparam [4:0] VECTOR = w;
+            wire [31:0] hit;
+            for (i = 0; i < 32; i = i + 1) begin : ring_hit
+                assign hit[i] = active[i] & (cfg_all[i*54 + 2 +: 5] == VECTOR);
+            end
+            assign irq_next[w] = |hit;
+        end
+    endgenerate
+
+    always @(posedge clk)
+        if (rst)
+            irq_q <= 32'd0;
+        else
+            irq_q <= irq_next;
+
+    assign irq = irq_q;
+
+    // ports to the units
+    generate
+        for (r = 0; r < RINGS; r = r + 1) begin : ports
+            assign tx_run[r]            = run_all[r];
+            assign rx_run[r]            = run_all[16 + r];
+            assign tx_start[r]          = start_all[r];
+            assign rx_start[r]          = start_all[16 + r];
+            assign tx_tail[r*16 +: 16]  = cfg_all[r*54 + 38 +: 16];
+            assign rx_tail[r*16 +: 16]  = cfg_all[(16 + r)*54 + 38 +: 16];
+            assign tx_size[r*4 +: 4]    = cfg_all[r*54 + 34 +: 4];
+            assign rx_size[r*4 +: 4]    = cfg_all[(16 + r)*54 + 34 +: 4];
+            assign tx_hopid[r*11 +: 11] = cfg_all[r*54 + 7 +: 11];
+            assign tx_sof_pdf[r*4 +: 4] = cfg_all[r*54 + 18 +: 4];
+            assign tx_eof_pdf[r*4 +: 4] = cfg_all[r*54 + 22 +: 4];
+            assign rx_hopid[r*11 +: 11] = cfg_all[(16 + r)*54 + 7 +: 11];
+            assign rx_eof_pdf[r*4 +: 4] = cfg_all[(16 + r)*54 + 22 +: 4];
+            assign tx_credit_avail[r]   = credit_avail_all[r];
+        end
+    endgenerate
 
 endmodule
