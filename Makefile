@@ -19,3 +19,8 @@ $(BUILD)/stamps/rtl.sha: $(RTL_FILES) $(MACRO_MODELS) FORCE
 
 -include tools/*.mk
 -include model/model.mk
+
+# the checks of every landing, as CI runs them
+.PHONY: ci
+ci:
+	bash scripts/ci_steps.sh
