@@ -50,5 +50,5 @@ eqcheck: $(EQ_NETLIST) $(BUILD)/stamps/rtl.sha
 .PHONY: equivalence equivalence-placed
 equivalence: eqcheck
 
-equivalence-placed:
+equivalence-placed: $(BUILD)/pnr/6_detail_place.odb
 	$(MAKE) eqcheck EQ_NETLIST=$(BUILD)/pnr/hia_placed.v
