@@ -56,6 +56,7 @@ module hia_tx_plan #(
     output     [3:0]          alloc_pdf,
     output     [10:0]         alloc_hopid,
 
+    output                    frame_open,
     output     [RINGS-1:0]    busy
 );
 
@@ -225,9 +226,10 @@ module hia_tx_plan #(
     reg commit_ok;
     reg commit_stop;
 
+    // a failed frame is dropped here too, so that none of its reads follows its error writeback
     always @(posedge clk) begin
-        commit_ok <= run_sel & credit_sel & (~q_flush | budget_ok);
-        commit_stop <= ~(run_sel & credit_sel);
+        commit_ok <= run_sel & credit_sel & ~c_abandon & (~q_flush | budget_ok);
+        commit_stop <= ~(run_sel & credit_sel) | c_abandon;
     end
 
     // a slot freed in this cycle can be taken at once
@@ -427,6 +429,7 @@ module hia_tx_plan #(
         end
 
     assign hold = ((state != IDLE) ? ring_hot : {RINGS{1'b0}}) | released_1 | released_2;
+    assign frame_open = w_held & (state != IDLE) & (state != LOAD);
     assign busy = (state != IDLE) ? ring_hot : {RINGS{1'b0}};
 
     assign desc_ring = ring;

@@ -81,6 +81,7 @@ module hia_tx_seg #(
     wire               alloc_irq;
     wire [3:0]         alloc_pdf;
     wire [10:0]        alloc_hopid;
+    wire               plan_open;
     wire [RINGS-1:0]   plan_busy;
 
     hia_tx_plan #(.RINGS(RINGS)) u_plan (
@@ -132,6 +133,7 @@ module hia_tx_seg #(
         .alloc_irq        (alloc_irq),
         .alloc_pdf        (alloc_pdf),
         .alloc_hopid      (alloc_hopid),
+        .frame_open       (plan_open),
         .busy             (plan_busy)
     );
 
@@ -151,6 +153,7 @@ module hia_tx_seg #(
     wire             fill_flush;
     wire [2:0]       send_slot;
     wire [3:0]       send_ring;
+    wire [3:0]       send_seq;
     wire [7:0]       send_index;
     wire [7:0]       send_len;
     wire [3:0]       send_wlast;
@@ -160,6 +163,9 @@ module hia_tx_seg #(
     wire [10:0]      send_hopid;
     wire             send_fail;
     wire             send_drop;
+    wire [3:0]       check_ring;
+    wire [3:0]       check_seq;
+    wire             check_open;
     wire [RINGS-1:0] slot_busy;
 
     hia_tx_slots #(.RINGS(RINGS)) u_slots (
@@ -196,6 +202,7 @@ module hia_tx_seg #(
         .fill_flush   (fill_flush),
         .send_slot    (send_slot),
         .send_ring    (send_ring),
+        .send_seq     (send_seq),
         .send_index   (send_index),
         .send_len     (send_len),
         .send_wlast   (send_wlast),
@@ -205,6 +212,9 @@ module hia_tx_seg #(
         .send_hopid   (send_hopid),
         .send_fail    (send_fail),
         .send_drop    (send_drop),
+        .check_ring   (check_ring),
+        .check_seq    (check_seq),
+        .check_open   (check_open),
         .valid        (slot_valid),
         .busy         (slot_busy)
     );
@@ -286,6 +296,7 @@ module hia_tx_seg #(
         .status_drop         (status_drop),
         .info_slot           (send_slot),
         .info_ring           (send_ring),
+        .info_seq            (send_seq),
         .info_index          (send_index),
         .info_len            (send_len),
         .info_wlast          (send_wlast),
@@ -307,6 +318,12 @@ module hia_tx_seg #(
         .wb_ring             (wb_ring),
         .wb_status           (wb_status),
         .wb_irq              (wb_irq),
+        .check_ring          (check_ring),
+        .check_seq           (check_seq),
+        .check_open          (check_open),
+        .plan_open           (plan_open),
+        .plan_ring           (alloc_ring),
+        .plan_seq            (alloc_seq),
         .sw_valid            (sw_valid),
         .sw_ready            (sw_ready),
         .sw_data             (sw_data),

@@ -12,6 +12,7 @@ module hia_tx_send #(
     input                    status_drop,
     output     [2:0]         info_slot,
     input      [3:0]         info_ring,
+    input      [3:0]         info_seq,
     input      [7:0]         info_index,
     input      [7:0]         info_len,
     input      [3:0]         info_wlast,
@@ -36,6 +37,13 @@ module hia_tx_send #(
     output reg [3:0]         wb_ring,
     output reg [31:0]        wb_status,
     output reg               wb_irq,
+
+    output     [3:0]         check_ring,
+    output     [3:0]         check_seq,
+    input                    check_open,
+    input                    plan_open,
+    input      [3:0]         plan_ring,
+    input      [3:0]         plan_seq,
 
     output reg               sw_valid,
     input                    sw_ready,
@@ -69,6 +77,7 @@ module hia_tx_send #(
 
     // head slot, registered
     reg [3:0]  h_ring;
+    reg [3:0]  h_seq;
     reg [7:0]  h_index;
     reg [7:0]  h_len;
     reg [3:0]  h_wlast;
@@ -110,6 +119,7 @@ module hia_tx_send #(
     always @(posedge clk) begin
         run_head <= run[info_ring];
         h_ring <= info_ring;
+        h_seq <= info_seq;
         h_index <= info_index;
         h_len <= info_len;
         h_wlast <= info_wlast;
@@ -258,24 +268,44 @@ module hia_tx_send #(
         end
     end
 
-    // writeback queue; a frame's entry waits for its last beat to leave
-    localparam WW = 23;
+    // writeback queue; an entry waits for its frame's last beat to leave and for the frame's reads to end
+    localparam WW = 27;
 
     reg [WW-1:0] wbq [0:3];
     reg [1:0]    wbq_head;
     reg [1:0]    wbq_tail;
     reg [2:0]    frames_out;
+    reg          head_checked;
+    reg          head_open;
 
     wire [8:0]    ok_count_high = {1'b0, h_index} + {8'd0, h_len == 8'd0};
     wire [16:0]   ok_count = {ok_count_high, h_len};
     wire [16:0]   err_count = {1'b0, h_index, 8'd0};
     wire          wbq_push = (do_header & h_last) | (do_skip & need_wb);
-    wire [WW-1:0] wbq_entry = do_header ? {h_irq, 1'b0, ok_count, h_ring} : {h_irq, 1'b1, err_count, h_ring};
+    wire [WW-1:0] wbq_entry = do_header ? {h_seq, h_irq, 1'b0, ok_count, h_ring}
+                                        : {h_seq, h_irq, 1'b1, err_count, h_ring};
     wire [WW-1:0] wbq_first = wbq[wbq_head];
     wire          wbq_first_err = wbq_first[21];
     wire          frame_left = pop_out & out_frame;
-    wire          wbq_ready = (wbq_count != 3'd0) & (wbq_first_err | frames_out != 3'd0);
+    wire          wbq_ready = (wbq_count != 3'd0) & (wbq_first_err | frames_out != 3'd0)
+                            & head_checked & ~head_open;
     wire          wb_load = wbq_ready & (~wb_valid | wb_ready);
+
+    // reads of a failed frame may still be out when its entry is queued. The check is registered, so it is
+    // used only for a head that was already there a cycle before. A frame gains no read once its entry is queued.
+    assign check_ring = wbq_first[3:0];
+    assign check_seq = wbq_first[26:23];
+
+    wire plan_match = plan_open & (plan_ring == check_ring) & (plan_seq == check_seq);
+
+    always @(posedge clk)
+        if (rst) begin
+            head_checked <= 1'b0;
+            head_open <= 1'b0;
+        end else begin
+            head_checked <= (wbq_count != 3'd0) & ~wb_load;
+            head_open <= check_open | plan_match;
+        end
 
     always @(posedge clk)
         if (rst) begin

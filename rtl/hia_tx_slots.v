@@ -39,6 +39,7 @@ module hia_tx_slots #(
 
     input      [2:0]         send_slot,
     output     [3:0]         send_ring,
+    output     [3:0]         send_seq,
     output     [7:0]         send_index,
     output     [7:0]         send_len,
     output     [3:0]         send_wlast,
@@ -48,6 +49,10 @@ module hia_tx_slots #(
     output     [10:0]        send_hopid,
     output                   send_fail,
     output                   send_drop,
+
+    input      [3:0]         check_ring,
+    input      [3:0]         check_seq,
+    output                   check_open,
 
     output reg [7:0]         valid,
     output reg [RINGS-1:0]   busy
@@ -103,6 +108,29 @@ module hia_tx_slots #(
                     valid[i] <= 1'b0;
         end
 
+    // slots whose read data has not all arrived
+    reg [7:0] reading;
+
+    always @(posedge clk)
+        if (rst) begin
+            reading <= 8'd0;
+        end else begin
+            for (i = 0; i < 8; i = i + 1)
+                if (alloc && alloc_slot == i[2:0])
+                    reading[i] <= 1'b1;
+                else if (status_we && status_slot == i[2:0])
+                    reading[i] <= 1'b0;
+        end
+
+    reg [7:0] check_match;
+
+    always @(*)
+        for (i = 0; i < 8; i = i + 1)
+            check_match[i] = reading[i] && fill_info[i*FW +: 4] == check_ring
+                                        && fill_info[i*FW+8 +: 4] == check_seq;
+
+    assign check_open = |check_match;
+
     always @(posedge clk)
         if (status_we) begin
             fail_q[status_slot] <= status_fail;
@@ -120,6 +148,7 @@ module hia_tx_slots #(
     assign fill_flush = fill_word[14];
 
     assign send_ring = fill_info[send_slot*FW +: 4];
+    assign send_seq = fill_info[send_slot*FW+8 +: 4];
     assign send_index = send_word[7:0];
     assign send_len = send_word[15:8];
     assign send_wlast = send_word[19:16];
