@@ -29,9 +29,9 @@ module hia_ring_mgr_wb (
     output reg             wb_aw_valid,
     input                  wb_aw_ready,
     output reg [47:0]      wb_aw_addr,
-    output reg             wb_w_valid,
+    output                 wb_w_valid,
     input                  wb_w_ready,
-    output reg [31:0]      wb_w_status,
+    output     [31:0]      wb_w_status,
     input                  wb_b_valid,
     input      [1:0]       wb_b_resp,
     output reg [31:0]      busy
@@ -85,7 +85,15 @@ module hia_ring_mgr_wb (
     reg [3:0]  tag_wr;
     reg [3:0]  tag_rd;
 
-    wire issue = (state == ISSUE) & ~wb_aw_valid & ~wb_w_valid & ~tag_valid[tag_wr];
+    // W beats follow AW order, so a writeback's W waits behind the receive data bursts granted before it.
+    // Its status is queued, so that the engine only waits for the AW slot.
+    reg [31:0] w_queue [0:3];
+    reg [1:0]  w_write;
+    reg [1:0]  w_read;
+    reg [2:0]  w_count;
+
+    wire issue = (state == ISSUE) & ~wb_aw_valid & (w_count != 3'd4) & ~tag_valid[tag_wr];
+    wire w_take = wb_w_valid & wb_w_ready;
 
     always @(posedge clk)
         if (rst) begin
@@ -139,27 +147,39 @@ module hia_ring_mgr_wb (
         end
     end
 
-    // AW and W, each held until taken
+    // AW held until taken
+    always @(posedge clk)
+        if (rst)
+            wb_aw_valid <= 1'b0;
+        else if (issue)
+            wb_aw_valid <= 1'b1;
+        else if (wb_aw_ready)
+            wb_aw_valid <= 1'b0;
+
+    always @(posedge clk)
+        if (issue)
+            wb_aw_addr <= address;
+
+    // W status queue
     always @(posedge clk)
         if (rst) begin
-            wb_aw_valid <= 1'b0;
-            wb_w_valid  <= 1'b0;
+            w_write <= 2'd0;
+            w_read  <= 2'd0;
+            w_count <= 3'd0;
         end else begin
             if (issue)
-                wb_aw_valid <= 1'b1;
-            else if (wb_aw_ready)
-                wb_aw_valid <= 1'b0;
-            if (issue)
-                wb_w_valid <= 1'b1;
-            else if (wb_w_ready)
-                wb_w_valid <= 1'b0;
+                w_write <= w_write + 2'd1;
+            if (w_take)
+                w_read <= w_read + 2'd1;
+            w_count <= w_count + {2'd0, issue} - {2'd0, w_take};
         end
 
     always @(posedge clk)
-        if (issue) begin
-            wb_aw_addr  <= address;
-            wb_w_status <= status;
-        end
+        if (issue)
+            w_queue[w_write] <= status;
+
+    assign wb_w_valid  = w_count != 3'd0;
+    assign wb_w_status = w_queue[w_read];
 
     // outstanding tags
     always @(posedge clk)
