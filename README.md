@@ -24,7 +24,7 @@ derates and the clock uncertainty, with ideal clocks before the clock tree.
 | Transmit throughput, 1 to 4 KB frames | at most 17 cycles per packet | 16.23 | bench `workload`, sign-off `bench` |
 | Receive throughput, 1 to 4 KB frames | at most 17 cycles per packet | 16.31 | bench `workload`, sign-off `bench` |
 | Transmit, one credit per ring | at most 17 | 16.38 | bench `one_credit` |
-| 256-byte frames | 18 cycles per packet (specification) | 27.00, open | bench `short_frames` |
+| 256-byte frames | 18 cycles per packet (specification) | 17.97 transmit, 17.87 receive | bench `short_frames` |
 | Planned size | about 50,000 cells | 57,210 cells at 12 rings | run 1, `make synth` |
 | SLVT share | at most 32% | 1.1% at synthesis, 1.3% placed | runs 1 and 3 |
 | Starting utilization | 54% | 55.2% at global placement | run 3, `make check-floorplan` |
@@ -70,6 +70,7 @@ and the `signoff` command, which is the project's sign-off. rumur is needed only
 
 - `doc/specification.rst`: the design, its units, sizes, throughput, budgets, floorplan and clocking.
 - `doc/interface.rst`: ports, registers, descriptors, packet format and behaviour at the ports.
+- `doc/integration.rst`: clocks, resets, test ports and pins for chip integration.
 - `doc/design_review.rst`: review findings and the run that covers each.
 - `doc/protocol_models.rst`: the Murphi models, what they check and what they leave out.
 - `doc/verification.rst`: the testbench and its runs.
