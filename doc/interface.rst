@@ -249,8 +249,10 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain: every ring is disabled and idle, every register of the ``clk`` domain
 returns to its reset value, no AXI request or switch packet is issued and ``sw_rx_ready`` is low. While the
-``clk`` domain is in reset, every APB access completes with PSLVERR and no effect, and so does an access in
-flight when ``rst_n`` is asserted. An access that begins within 8 ``pclk`` cycles after ``rst_n`` rises either
+``clk`` domain is in reset, every APB access completes with PSLVERR and no effect. An access in flight when
+``rst_n`` is asserted completes with PSLVERR, except one whose acknowledge had already crossed to ``pclk`` (up to
+two ``pclk`` cycles before the assertion is seen there), which completes normally. In both cases the reset
+removes its effect. An access that begins within 8 ``pclk`` cycles after ``rst_n`` rises either
 completes normally or with PSLVERR and no effect. Software must program every ring again after this reset.
 
 ``presetn`` resets the ``pclk`` domain alone: the APB slave returns to idle and no access is repeated or lost

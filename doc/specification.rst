@@ -58,9 +58,12 @@ because the ASAP7 scan flip-flop has no asynchronous reset. In scan shift ``test
 synchronizers.
 
 An APB access crosses to clk by a request and acknowledge handshake of toggles through two-stage synchronizers,
-and the address and data are held until the acknowledge returns. Two level signals cross as well: the clk
-domain's reset state into pclk, and the pclk domain's reset state into clk. From them the bridge derives the
-reset behaviour in the interface document.
+and the address and data are held until the acknowledge returns. Three level signals cross as well: the clk
+side's ready and linked states into pclk, and the pclk side's ready state into clk. Two are needed in the pclk
+direction, because the bridge must tell a clk domain in reset (answer PSLVERR at once) from a clk side that has
+not yet seen the pclk side leave reset (wait). Each side holds its level low after a reset until the other side
+has answered, so even a reset shorter than a cycle of the other clock is seen. The toggles pass one register more
+than the levels, so the level change that a reset causes always arrives before the toggle change.
 
 - While the clk domain is in reset, the pclk side completes every access at once with PSLVERR, and an access
   that is waiting for its acknowledge when ``rst_n`` is asserted completes with PSLVERR. Its effect, if it had
@@ -70,6 +73,8 @@ reset behaviour in the interface document.
 - While the pclk domain is in reset, the clk side keeps its acknowledge toggle equal to the synchronized request
   toggle and performs nothing, so a reset of the pclk domain alone returns the handshake to idle. An access that
   starts just after ``presetn`` rises waits until both sides have seen each other leave reset.
+- An access phase whose setup phase came before ``presetn`` is refused with PSLVERR and not performed, because
+  the bridge cannot tell whether it had already been sent to the clk side.
 
 Units
 -----
@@ -115,7 +120,10 @@ compared with the enabled transmit rings in the next cycle, and the counter is u
 The ring manager also owns the writeback engine. The transmit segmenter and the receive path hand it a ring, a
 status word and the descriptor's IRQ flag. It reads the ring's base from the memory, writes the status to
 BASE + 16 x (writeback pointer) with AXI ID 1 and keeps the request in a queue of outstanding writebacks, whose B
-responses return in order. An OKAY response advances HEAD and may set IRQ_PENDING. An error stops the ring.
+responses return in order. An OKAY response advances HEAD and may set IRQ_PENDING. An error stops the ring. The engine issues a writeback
+as soon as its AW register is free and its four-entry queue of status words has room, so the W beats of
+writebacks can wait behind receive data bursts without holding up the next writeback. Without the queue,
+256-byte frames ran at 27 cycles per packet.
 
 The memory's read port serves the prefetcher's base lookups, the writeback engine and APB reads of BASE_LO and
 BASE_HI. The interrupt wires are registered.
