@@ -33,10 +33,16 @@ Clocks and resets
 ~~~~~~~~~~~~~~~~~
 
 ``clk`` takes its period from ``+period_ns`` (0.943 ns by default). ``pclk`` runs at 5 ns and starts
-1.237 ns after time zero, so its edges drift against those of ``clk``. ``test_mode``, ``scan_en`` and
-``scan_in`` are held at 0. ``scan_out`` is not checked, because the scan chains drive it in the netlist.
-Both resets are asserted at time zero and released separately. The resets run asserts and releases each of
-them again at times that are not aligned to either clock.
+1.237 ns after time zero, so its edges drift against those of ``clk``. ``scan_en`` and ``scan_in`` are held
+at 0. ``scan_out`` is not checked, because the scan chains drive it in the netlist. Both resets are asserted
+at time zero and released separately. The resets run asserts and releases each of them again at times that
+are not aligned to either clock.
+
+``test_mode`` is 0 except in the last part of the resets run. There it is 1 with ``scan_en`` at 0, so the
+reset synchronizers are bypassed and the ``clk`` domain is in reset exactly while ``rst_n`` is low. This
+allows resets that span a single rising edge of ``clk``, placed on a chosen cycle. Such a pulse is driven
+from a process of the top module, because Verilator does not settle the logic between ``rst_n`` and the
+registers after a write from a class task.
 
 AXI4 memory model
 ~~~~~~~~~~~~~~~~~
@@ -47,7 +53,9 @@ different IDs are interleaved beat by beat in some runs, and write responses of 
 reordered. Per run, the fabric can stall every ready at random. An error region names a kind of transfer
 (descriptor fetch, frame read, data write or writeback), an address range and SLVERR or DECERR. A failed
 read beat returns random data, so a descriptor taken from it would point the block at memory that the
-scoreboard does not expect it to touch. A failed write is not stored.
+scoreboard does not expect it to touch. A failed write is not stored. While RVALID or BVALID is low, the
+other signals of that channel carry random values. Write responses have a latency range of their own,
+which the errors run raises so that writebacks queue behind a failed one.
 
 The model fails the run on any of the following.
 
@@ -66,15 +74,17 @@ Switch model
 On the receive stream the model sends packets from one queue per HopID. It sends a packet only while it
 holds a credit for the HopID, except for packets that a run marks as sent without credit. Header bits
 127:32 and bit 27, and the unused lanes of the last beat, carry random values that the block must ignore.
-The HEC is always valid. Some runs leave gaps before headers and between beats. Credits returned on
-``sw_rx_crd_*`` are counted per HopID. When a receive ring goes idle after a disable, the switch forgets the
-credits it holds for that HopID, because the enable that follows grants a new one.
+The HEC is always valid. Some runs leave gaps before headers and between beats, and ``sw_rx_last`` is
+random while ``sw_rx_valid`` is low, as is ``sw_tx_crd_hopid`` while ``sw_tx_crd_valid`` is low. Credits
+returned on ``sw_rx_crd_*`` are counted per HopID. When a receive ring goes idle after a disable, the switch
+forgets the credits it holds for that HopID, because the enable that follows grants a new one.
 
 On the transmit stream the model checks the header (bits 127:32 and 27 zero, HEC), the number of payload
 beats, ``sw_tx_last``, that valid stays high from header to last beat and that a beat does not change while
 ``sw_tx_ready`` is low. It grants transmit credits per HopID so that at most a run-given number are
 outstanding, and returns each one a few cycles after the packet that used it. Runs can also send credits
-that the block must drop.
+that the block must drop. The disable run can hold ``sw_tx_ready`` low while the last beat of a packet is at
+the port, until the bench releases it.
 
 APB driver
 ~~~~~~~~~~
@@ -111,7 +121,8 @@ Writebacks                  One beat with WSTRB F000 (hex) per descriptor, in ri
 HEAD                        Never ahead of the writebacks with an OKAY response, and equal to their count
                             when traffic stops.
 Failed transfers            The ring stops with ERROR and IRQ_PENDING after a failed fetch or writeback, with
-                            HEAD on that descriptor and no fetch issued after the failure. A failed frame
+                            HEAD on that descriptor and no fetch issued after the failure. Writebacks issued
+                            behind a failed one may complete, and HEAD stays where it is. A failed frame
                             read ends its frame at the packet that held the failed beat. A failed data
                             write sets ERR only in the status of its own buffer.
 Receive credits             Per HopID, credits returned never exceed enables plus packets. When traffic
@@ -148,16 +159,24 @@ resets         ``presetn`` alone in mid-traffic after an odd and an even number 
                access presented in the first ``pclk`` cycle, and with a write in flight. ``rst_n`` alone in
                mid-traffic after an odd and an even number of accesses, accesses during the reset, an access
                in the first cycle after the release, a write in flight at the reset, reset values, and
-               traffic after the reset (D7).
-registers      Reset values, field masks of every register of every ring, byte strobes, ignored address bits,
-               unlisted addresses, and every write rule: BASE_LO, BASE_HI and HOP of an enabled ring, SIZE 15,
-               ENABLE on a ring that is not IDLE, a duplicate HOPID in one direction but not across them, TAIL
-               of a disabled ring and TAIL not below the ring size, HEAD and the read-only registers (D8).
+               traffic after the reset (D7). Then in scan mode (``test_mode`` 1): the ``clk`` domain runs
+               while ``rst_n`` is high, and resets of a single rising edge come just after an overrun
+               header, on each of the eight cycles before a drained packet's credit would leave, and in
+               the middle of traffic on every ring. No credit, count or transfer may follow such a reset.
+registers      Reset values, field masks of every register of every ring with every SIZE from 0 to 14, byte
+               strobes, ignored address bits, unlisted addresses, and every write rule: BASE_LO, BASE_HI and
+               HOP of an enabled ring, SIZE 15, ENABLE on a ring that is not IDLE, a duplicate HOPID in one
+               direction but not across them, TAIL of a disabled ring and TAIL not below the ring size, HEAD
+               and the read-only registers (D8). Every ring is disabled with a descriptor fetch outstanding,
+               must not read IDLE until the fetch has returned, and refuses ENABLE meanwhile.
 errors         SLVERR and DECERR on descriptor fetch (first beat and middle of a burst), frame read, data
                write and writeback, in both directions where they apply, then recovery by disable, IDLE and
-               enable (d).
+               enable (d). On every transmit ring a frame read fails in the second packet of a 2 KB frame
+               while later packets are in flight. On every ring a writeback fails while the ring's next two
+               writebacks are issued, and HEAD must stay on the failed descriptor.
 interrupts     Descriptor flag on a wire shared by a transmit and a receive ring, IRQ_EN low while pending,
-               moderation with TIMEOUT 3 and 1 and after a clear, every ring on its own reversed vector.
+               moderation with TIMEOUT 3 and 1 and after a clear, every ring on its own reversed vector, then
+               moderation with TIMEOUT 3 and 4 on every ring at once.
 credits        Transmit ring without credit, then one credit at a time, credit count at 255, dropped credits,
                unmatched HopIDs, overrun of occupied staging, HopID change only on a disabled ring, a
                duplicate HopID refused (D8).
@@ -165,7 +184,8 @@ starve         A receive ring without descriptors and a ring whose packet outlas
                rings at full rate (D3, b).
 disable        Transmit ring disabled in the middle of a frame and while a frame waits for credit, receive
                ring disabled in the middle of a frame, receive ring disabled with a staged packet and given
-               a new HopID, each enabled again and run (c).
+               a new HopID, each enabled again and run (c). Every transmit ring disabled while the switch
+               holds the last beat of its packet at the port, where IDLE must stay low until the beat leaves.
 prefetch       AXI read latency of 100 to 300 cycles with TAIL written one descriptor at a time (D4), rings
                based 64 and 128 bytes below a 4 KB boundary (D6), rings of four descriptors kept full, and
                descriptors 2 and 3 posted after stale values sat in memory (a).
@@ -201,3 +221,112 @@ Not covered
 * Counter saturation at 0xFFFF, which takes 65,535 events.
 * Duration of the APB wait states. Only the outcome of each access is checked.
 * ``RINGS`` below 16 is supported by reading CONFIG, but only the default was simulated.
+* Faults that the ports cannot show. A transmit planner that gives up its turn while it waits for a slot
+  only delays packets, by well under a cycle per packet, which the throughput figures do not resolve. A
+  descriptor loaded into the buffer state of a stopped receive ring, or a descriptor queue entry written in
+  the cycle after a reset, is always written again before it is used.
+
+Scan and reset checks
+---------------------
+
+Two short simulations sit beside the testbench. Both run in the four-state simulator, start with every
+register unknown and are started from ``tools/sim.mk``.
+
+Scan shift
+~~~~~~~~~~
+
+``tests/scan/scan_shift_tb.sv`` contains the placed and stitched netlist (``build/pnr/hia_placed.v``) with
+the PDK's cell models, the macro models and the clock-gate model in ``tb/cells``. Path delays and timing
+checks are off. ``test_mode`` and ``scan_en`` are held at 1, both resets are released and ``clk`` and
+``pclk`` run at 10 ns. The PDK models only the regular threshold cells, so the low and super-low threshold
+cells of the netlist are simulated as wrappers of their regular twins. ``make scan-sim`` generates the
+wrappers and an include with the length, clock and inversion of every chain into ``build/scan_sim``, from
+the chain order that scan stitching writes (``build/pnr/scan_chains.txt``). The generator stops when a
+listed cell is missing from the netlist, is not a scan flip-flop, or when a scan flip-flop of the netlist is
+on no chain.
+
+All 17 chains are shifted at once, each on its own clock, for the length of the longest chain plus 256
+shifts. Every chain receives the same kinds of bits.
+
+============ =====================================================================================
+Shifts       Bits on ``scan_in[n]``
+============ =====================================================================================
+0 to 63      Alternating, with neighbouring chains in opposite phase
+64 to 127    A single 1 at shift 64 + 3n, so that two crossed chains of equal length differ
+128 on       Pseudo-random bits from ``+seed`` (1 by default, ``SCAN_SEED`` in make)
+============ =====================================================================================
+
+Every cell of a chain drives the next from QN, so a chain of odd length inverts. A chain passes when
+``scan_out[n]`` stays unknown for its first length - 1 shifts and then returns every bit that was shifted
+in, inverted where the length is odd. A chain that is too short is caught by a known output before its
+length, and one that is too long by unknown or shifted bits after it. The testbench prints one line per
+chain and fails the run on any mismatch.
+
+=================================== ======== ====== ======= ============ ======
+Chains                              Clock    Length Inverts Bits checked Result
+=================================== ======== ====== ======= ============ ======
+0, 1, 2, 4, 5, 7, 8, 10, 11, 13, 14 ``clk``  1171   yes     258          pass
+3, 6, 9, 12, 15                     ``clk``  1172   no      257          pass
+16                                  ``pclk`` 91     yes     1338         pass
+=================================== ======== ====== ======= ============ ======
+
+The run takes about 6 s. Note that the netlist is the one before the clock tree. With zero delays a clock
+buffered deeper than the data path between two cells would let data pass two cells in one edge, which shows
+as a failure and not as a pass. ``SCAN_NETLIST`` and ``SCAN_CHAIN_FILE`` select other inputs.
+
+Reset to known outputs
+~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/four_state/four_state_tb.sv`` runs the RTL with ``clk`` at 943 ps and ``pclk`` at 5 ns. Both resets
+are asserted from time zero. ``rst_n`` is released after 8 ``clk`` cycles and ``presetn`` after 3 ``pclk``
+cycles, then the block idles for 400 ``clk`` cycles and five APB reads follow. Every valid input is low,
+every ready input high, data inputs, ``test_mode``, ``scan_en`` and ``scan_in`` are 0.
+
+From the third cycle of each clock on, when the synchronous resets have acted, the following outputs are
+checked with ``$isunknown`` on every falling edge of their clock, during reset as well as after it.
+
+========= ===============================================================================================
+Clock     Outputs
+========= ===============================================================================================
+``clk``   axi_awvalid, axi_wvalid, axi_arvalid, axi_bready, axi_rready, sw_tx_valid, sw_rx_ready,
+          sw_rx_crd_valid, irq[31:0]
+``pclk``  apb_pready, apb_pslverr
+========= ===============================================================================================
+
+``scan_out`` is tied to 0 in the RTL and is not checked. Each read must complete within 200 ``pclk``
+cycles with known data, PSLVERR low and the value below.
+
+======= =================================== ===========================
+Address Register                            Expected
+======= =================================== ===========================
+0x400   ID                                  0x48494101
+0x404   CONFIG                              RINGS = 12 in bits 4:0
+0x018   STATUS of transmit ring 0           IDLE set
+0x368   CTRL of receive ring 11             VECTOR = 27
+0x414   IRQ_WIRES                           0
+======= =================================== ===========================
+
+BASE_LO and BASE_HI are not read, because they are held in the ring manager's memory and have no reset value.
+``make four-state`` prints one line per output and per read, and takes about a second.
+
+Self-tests
+~~~~~~~~~~
+
+Each check has a target that runs it on deliberately faulty inputs from ``tests/cases`` and passes only if
+every case fails on exactly what the case names.
+
+============================ ===================================================== ===================
+Case                         Fault                                                 Must fail on
+============================ ===================================================== ===================
+scan_crossed_links           Scan inputs of cell 500 of chain 2 and cell 700 of     chains 2 and 9
+                             chain 9 swapped in a copy of the netlist
+scan_short_length            Chain 4 expected one cell shorter than laid out        chain 4
+four_state_credit_no_reset   Reset of the pending receive credits removed from a    sw_rx_crd_valid
+                             copy of ``hia_rx_credit.v``
+============================ ===================================================== ===================
+
+The targets are ``scan-sim-selftest`` and ``four-state-selftest``. In the crossed case chain 9 is known
+200 shifts early, and chain 2 stays unknown past its length.
+
+Neither check covers capture, the scan outputs' timing or a netlist with the clock tree. The four-state run
+checks idle outputs only, so unknowns that appear with traffic are left to the testbench.

@@ -76,7 +76,7 @@ module hia_ring_mgr_regs #(
             step <= {step[2:0], reg_req_valid};
 
     always @(posedge clk)
-        if (reg_req_valid)
+        if (reg_req_valid && !rst)
             assert (step == 4'd0);
 
     // address decode
