@@ -10,4 +10,5 @@ No. Run                               Stage reached  WNS (ps) TNS (ps)  Hold(ps)
 1   first synthesis, RINGS 16 and 12  synthesis      \-       \-        \-       \-       \-     9,368      001
 2   placement, RINGS 16               detail place   +0.6     0         -6.5     \-       \-     12,571     002
 3   placement, RINGS 12               detail place   +96.4    0         -6.6     \-       \-     11,054     002
+4   short frames, writeback queue     bench          \-       \-        \-       \-       \-     \-         003
 === ================================= ============== ======== ========= ======== ======== ====== ========== ==============
