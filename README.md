@@ -25,6 +25,8 @@ derates and the clock uncertainty, with ideal clocks before the clock tree.
 | Receive throughput, 1 to 4 KB frames | at most 17 cycles per packet | 16.31 | bench `workload`, sign-off `bench` |
 | Transmit, one credit per ring | at most 17 | 16.38 | bench `one_credit` |
 | 256-byte frames | 18 cycles per packet (specification) | 17.97 transmit, 17.87 receive | bench `short_frames` |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30, 18 of 20 | sign-off `mutants` |
+| Coverage of the RTL | 90% of lines and branches | 98.1% of lines, 97.6% of branches | sign-off `coverage` |
 | Planned size | about 50,000 cells | 57,210 cells at 12 rings | run 1, `make synth` |
 | SLVT share | at most 32% | 1.1% at synthesis, 1.3% placed | runs 1 and 3 |
 | Starting utilization | 54% | 55.2% at global placement | run 3, `make check-floorplan` |
