@@ -54,3 +54,32 @@ name = ["scan_*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb/req_toggle", "u_apb/pclk_ready", "u_apb/ack_toggle", "u_apb/clk_ready", "u_apb/clk_linked"]
+reason = "the APB bridge's request and acknowledge toggles and its link levels, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb/hold_write", "u_apb/hold_addr", "u_apb/hold_wdata", "u_apb/hold_strb", "u_apb/rsp_rdata_q", "u_apb/rsp_err_q"]
+reason = "request and response words, held stable until the synchronized toggle of the other side takes them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "outside resets, asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "static"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "both resets are held released by case analysis while the chains shift"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement"
