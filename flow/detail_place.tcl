@@ -5,6 +5,9 @@ read_timing_setup
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
+# a buffer at every switching port, so that no port meets logic directly
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+
 # slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

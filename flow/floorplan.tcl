@@ -65,9 +65,26 @@ proc place_macro_at {pattern x y orient} {
     set x [snap $x $core_llx $site_width]
     set y [snap $y $core_lly $row_height]
     $inst setOrient $orient
-    $inst setLocation [expr {round($x * $db_units)}] [expr {round($y * $db_units)}]
-    $inst setPlacementStatus FIRM
-    puts [format "%-22s %-4s at %7.3f %7.3f" $pattern $orient $x $y]
+    # Whole sites and rows upward until the pins sit on the M5 and M4 tracks (offset 12, pitch 48 nm),
+    # so that the router can reach them.
+    set pin [$inst findITerm wen_in]
+    for {set rows 0} {$rows < 8} {incr rows} {
+        for {set sites 0} {$sites < 8} {incr sites} {
+            set try_x [expr {$x + $sites * $site_width}]
+            set try_y [expr {$y + $rows * $row_height}]
+            $inst setLocation [expr {round($try_x * $db_units)}] [expr {round($try_y * $db_units)}]
+            set box [$pin getBBox]
+            set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set off_x [expr {($center_x - 12) % 48}]
+            if {$off_x == ($orient eq "MY" ? 32 : 18) && ($center_y - 12) % 48 == 0} {
+                $inst setPlacementStatus FIRM
+                puts [format "%-22s %-4s at %7.3f %7.3f" $pattern $orient $try_x $try_y]
+                return [list $try_x $try_y]
+            }
+        }
+    }
+    error "$pattern: no place near $x $y puts its pins on the tracks"
 }
 
 set regfile [[ord::get_db] findMaster fakeregfile_128x64]
@@ -82,8 +99,8 @@ set column_pitch [expr {$macro_width + $channel}]
 for {set column 1} {$column <= 4} {incr column} {
     set column_x($column) [expr {$core_urx - $east_strip - $macro_width - ($column - 1) * $column_pitch}]
 }
-set lower_tier_y $core_lly
-set upper_tier_y [expr {$core_lly + $macro_height + $tier_gap}]
+set lower_tier_y [expr {$core_lly + 6 * $row_height}]
+set upper_tier_y [expr {$lower_tier_y + $macro_height + $tier_gap}]
 
 # The upper tier faces west, toward the prefetcher and the transmit planner between the
 # ring manager and the buffers. In the lower tier the two staging banks face each other

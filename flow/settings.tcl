@@ -102,6 +102,9 @@ proc scan_twin {master_name} {
     return {}
 }
 
+# detailed placement: the buffer put at every switching port
+set port_buffer_cell BUFx4_ASAP7_75t_R
+
 # scan
 set scan_chains 16
 set scan_pclk_chain 16
@@ -182,4 +185,125 @@ proc is_sync_first_stage {inst clock} {
         set net [[lindex $inputs 0] getNet]
     }
     return 0
+}
+
+# corners from the clock tree on: SS for setup, FF for hold
+set corner_processes {slow SS fast FF}
+
+proc corner_libraries {process} {
+    global platform vt_names macro_masters
+    set lib_dir [file join $platform lib NLDM]
+    set files {}
+    foreach vt $vt_names {
+        lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+        foreach group {INVBUF_*_220122 SIMPLE_*_211120 AO_*_211120 OA_*_211120} {
+            set name [string map [list * ${vt}_${process}_nldm] $group]
+            lappend files $lib_dir/asap7sc7p5t_$name.lib.gz
+        }
+    }
+    # the typical view of each macro serves both corners, with the wider derate of the constraints
+    foreach macro $macro_masters {
+        lappend files $lib_dir/$macro.lib
+    }
+    return $files
+}
+
+proc read_corner_libraries {} {
+    global corner_processes
+    define_corners {*}[dict keys $corner_processes]
+    dict for {corner process} $corner_processes {
+        foreach file [corner_libraries $process] {
+            read_liberty -corner $corner $file
+        }
+    }
+}
+
+# Both modes are timed from the clock tree on, shift in scenes of its own, so that hold
+# repair also sees the scan inputs, which the functional constraints hold constant.
+set shift_sdc [file join [file dirname [info script]] .. constraints hia_shift.sdc]
+
+proc read_mode_setup {} {
+    global platform corner_processes shift_sdc
+    read_sdc -mode func $::env(PNR_SDC)
+    read_sdc -mode shift $shift_sdc
+    set scenes [lmap scene [sta::scenes] {$scene name}]
+    dict for {corner process} $corner_processes {
+        if {"shift_$corner" ni $scenes} {
+            define_scene shift_$corner -mode shift -liberty [corner_libraries $process]
+        }
+    }
+    source [file join $platform setRC.tcl]
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+proc load_corner_stage {name} {
+    global results
+    read_corner_libraries
+    read_db [file join $results $name.odb]
+}
+
+# clock tree
+set clock_tree_cells {
+    BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+    BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+    INVx4_ASAP7_75t_SL INVx6_ASAP7_75t_SL INVx8_ASAP7_75t_SL INVx11_ASAP7_75t_SL INVx13_ASAP7_75t_SL
+}
+set clock_root_cell BUFx16f_ASAP7_75t_SL
+set macro_clock_pins {rclk wclk}
+set clock_wire_layer M5
+set clock_trunk_layers {M6 M7}
+set clock_trunk_rule clock_trunk
+set clock_max_skew 40
+# The sign-off slew limit of 60 ps holds at the typical corner, so the tree aims at it at SS.
+set clock_max_slew 60
+set clock_insertion_limit 350
+set clock_skew_limit 80
+
+# timing repair
+set setup_margin 10
+set hold_margin 12
+
+# reports
+proc report_corner_timing {title file} {
+    set report [open $file a]
+    puts $report $title
+    foreach scene [sta::scenes] {
+        set slacks {}
+        foreach side {max min} {
+            lappend slacks [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+                [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+        }
+        puts $report [format "  %-5s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" \
+            [$scene name] {*}$slacks]
+    }
+    close $report
+}
+
+# cells, taps and macros over the core, fill left out
+proc utilization {} {
+    set block [ord::get_db_block]
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[string match FILLER* [$master getName]]} {
+            continue
+        }
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    set core [$block getCoreArea]
+    return [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
+}
+
+# routing
+# Over the macros M6 is the only horizontal layer, and the first global routes overflowed
+# there above the staging banks, so M6 keeps all its capacity.
+set route_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0 M7 0.05}
+# Fill of each Vt goes in after detailed routing, without decaps, whose M1 could break spacing to wires.
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# options that only the layout tool in use has, kept with the tools
+set clock_tree_options {}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source $::env(PNR_HOOKS)
 }
