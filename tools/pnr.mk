@@ -3,10 +3,11 @@
 PNR := $(BUILD)/pnr
 PNR_NETLIST ?= $(BUILD)/synth/hia.v
 PNR_SDC ?= constraints/hia_func.sdc
-PNR_SETTINGS := flow/settings.tcl
+PNR_SETTINGS := flow/settings.tcl tools/pnr_hooks.tcl
 
 export FLOW_HOME ?= /opt/orfs/flow
-PNR_ENV := PNR_DIR=$(PNR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC)
+PNR_HOOKS ?= tools/pnr_hooks.tcl
+PNR_ENV := PNR_DIR=$(PNR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_HOOKS=$(PNR_HOOKS)
 
 # one laypnr session per stage, four threads, with its log, time and peak memory
 define pnr_stage
@@ -20,7 +21,8 @@ define pnr_stage
 endef
 
 .PHONY: floorplan pdn scan_swap place scan_stitch detail_place report picture flow-ci \
-	check-floorplan check-floorplan-selftest pnr-early pnr-times
+	check-floorplan check-floorplan-selftest pnr-early pnr-times \
+	cts route finish gds picture-routed check-clock check-clock-selftest pnr-slack
 
 # stages
 $(BUILD)/stamps/pnr_floorplan.sha: $(PNR_SETTINGS) flow/floorplan.tcl $(PNR_NETLIST) FORCE
@@ -64,6 +66,86 @@ $(BUILD)/stamps/pnr_report.sha: $(PNR_SETTINGS) flow/report.tcl $(PNR)/6_detail_
 $(PNR)/reports/summary.rpt: $(BUILD)/stamps/pnr_report.sha
 	$(call pnr_stage,report)
 report: $(PNR)/reports/summary.rpt
+
+# clock tree, routing and the final views, timed in both modes at SS and FF from here on
+PNR_STAGE_SDC := $(PNR_SDC) constraints/hia_common.sdc constraints/hia_shift.sdc
+
+$(BUILD)/stamps/pnr_cts.sha: $(PNR_SETTINGS) flow/cts.tcl $(PNR)/6_detail_place.odb $(PNR_STAGE_SDC) FORCE
+	$(content_stamp)
+$(PNR)/7_cts.odb: $(BUILD)/stamps/pnr_cts.sha
+	$(call pnr_stage,cts)
+cts: $(PNR)/7_cts.odb
+
+$(BUILD)/stamps/pnr_route.sha: $(PNR_SETTINGS) flow/route.tcl $(PNR)/7_cts.odb $(PNR_STAGE_SDC) FORCE
+	$(content_stamp)
+$(PNR)/8_route.odb: $(BUILD)/stamps/pnr_route.sha
+	$(call pnr_stage,route)
+route: $(PNR)/8_route.odb
+
+$(BUILD)/stamps/pnr_finish.sha: $(PNR_SETTINGS) flow/finish.tcl $(PNR)/8_route.odb $(PNR_STAGE_SDC) FORCE
+	$(content_stamp)
+$(PNR)/final.def: $(BUILD)/stamps/pnr_finish.sha
+	$(call pnr_stage,finish)
+finish: $(PNR)/final.def
+
+# GDS by KLayout, with a run-time copy of the platform's technology whose LEF paths are absolute,
+# because the copy in the platform finds them relative to the folder of the DEF
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach tag,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	$(ASAP7_DIR)/lef/fakeregfile_128x64.lef $(ASAP7_DIR)/lef/fakeregfile_32x46.lef
+GDS_CELLS := $(foreach tag,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(PNR)/klayout.lyt: $(ASAP7_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(PNR)
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(GDS_LEFS),<lef-files>$(lef)</lef-files>)|' \
+		-e 's|<base-path>.*</base-path>|<base-path>$(ASAP7_DIR)/KLayout</base-path>|' $< > $@
+
+# the register file macros have no layout, so their cells stay empty in the GDS
+$(PNR)/final.gds: $(PNR)/final.def $(PNR)/klayout.lyt flow/stream_gds.py
+	GDS_ALLOW_EMPTY='fake.*' /usr/bin/time -f "gds: %e s, %M KB" -o $(PNR)/logs/gds.time \
+		klayout -zz -rd tech_file=$(PNR)/klayout.lyt -rd def_file=$(PNR)/final.def \
+		-rd top_cell=hia -rd cell_files="$(GDS_CELLS)" -rd out_file=$@ \
+		-r flow/stream_gds.py > $(PNR)/logs/gds.log 2>&1 || { tail -20 $(PNR)/logs/gds.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(PNR)/logs/gds.log || true
+	@cat $(PNR)/logs/gds.time
+gds: $(PNR)/final.gds
+
+doc/layout_routed.png: $(PNR_SETTINGS) flow/picture_routed.tcl $(PNR)/final.def
+	QT_QPA_PLATFORM=offscreen PNR_DIR=$(PNR) PNR_PICTURE=$@ \
+		openroad -no_init -no_splash -threads 1 -log $(PNR)/logs/picture_routed.log -exit flow/picture_routed.tcl > /dev/null
+picture-routed: doc/layout_routed.png
+
+# clock insertion delay and skew on the final layout, in one session a corner
+CLOCK_CORNERS := slow fast
+CLOCK_CHECK = PNR_DIR=$(PNR) PNR_SDC=$(PNR_SDC) CHECK_DEF=$(PNR)/final.def CHECK_CORNER=$$corner \
+	openroad -no_init -no_splash -threads 4 -exit scripts/check_clock.tcl
+
+check-clock: $(PNR)/final.def
+	@failed=0; for corner in $(CLOCK_CORNERS); do \
+		$(CLOCK_CHECK) > $(PNR)/logs/check_clock_$$corner.log 2>&1 || failed=1; \
+		grep -E '^(PASS|FAIL)' $(PNR)/logs/check_clock_$$corner.log || { echo "FAIL no verdicts at $$corner"; failed=1; }; \
+	done; exit $$failed
+
+# each case sets tighter limits and must fail on the items that it names
+check-clock-selftest: $(PNR)/final.def
+	@set -e; for case in tests/cases/clock_*; do \
+		[ -d "$$case" ] || { echo "no cases in tests/cases/clock_*"; exit 1; }; \
+		name=$$(basename $$case); mkdir -p $(PNR)/selftest; \
+		for corner in $(CLOCK_CORNERS); do \
+			log=$(PNR)/selftest/$$name.$$corner.log; \
+			if env $$(grep -v "^#" $$case/limits) $(CLOCK_CHECK) > $$log 2>&1; then \
+				echo "$$name: the check passed at $$corner"; exit 1; fi; \
+			while read -r item; do \
+				grep -q "^FAIL $$item " $$log || { echo "$$name: no FAIL for $$item at $$corner"; cat $$log; exit 1; }; \
+			done < $$case/expected_failures; \
+		done; \
+		echo "$$name: fails as expected on $$(tr '\n' ' ' < $$case/expected_failures)"; \
+	done
+
+# signoff's timing, electrical and clock checks on the final layout
+pnr-slack: $(PNR)/final.def $(PNR)/final.gds
+	signoff run signoff/hia.toml --only slack,electrical,clocks --out $(BUILD)/signoff_slack -j 4
 
 # committed picture of the placed block
 doc/layout_placed.png: $(PNR_SETTINGS) flow/picture.tcl $(PNR)/6_detail_place.odb
