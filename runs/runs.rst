@@ -11,4 +11,6 @@ No. Run                               Stage reached  WNS (ps) TNS (ps)  Hold(ps)
 2   placement, RINGS 16               detail place   +0.6     0         -6.5     \-       \-     12,571     002
 3   placement, RINGS 12               detail place   +96.4    0         -6.6     \-       \-     11,054     002
 4   short frames, writeback queue     bench          \-       \-        \-       \-       \-     \-         003
+5   route, macros off the M4 tracks   global route   +81.9    0         +12.0    0        \-     \-         004
+6   route, macros on the tracks       GDS            +93.1    0         +9.7     0        0      \-         004
 === ================================= ============== ======== ========= ======== ======== ====== ========== ==============
