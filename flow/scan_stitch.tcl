@@ -157,7 +157,7 @@ proc buffer_level {sinks size master prefix} {
         set group [lrange $sinks $start [expr {$start + $size - 1}]]
         set name ${prefix}_[llength $inputs]
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_out]
         [$buffer findITerm Y] connect $net
         foreach sink $group {
             [lindex $sink 0] connect $net
@@ -195,7 +195,7 @@ while {[llength $inputs] > 8} {
 }
 set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] scan_en_root]
 [$root findITerm A] connect $scan_en_net
-set trunk_net [odb::dbNet_create $block scan_en_root]
+set trunk_net [odb::dbNet_create $block scan_en_root_out]
 [$root findITerm Y] connect $trunk_net
 foreach input $inputs {
     [lindex $input 0] connect $trunk_net
