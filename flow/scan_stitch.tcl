@@ -188,8 +188,8 @@ foreach sink $gate_sinks {
 set level 1
 set inputs $leaves
 set tree "[llength $leaves]"
-while {[llength $inputs] > 8} {
-    set inputs [buffer_level $inputs 8 BUFx8_ASAP7_75t_R scan_en_level$level]
+while {[llength $inputs] > 6} {
+    set inputs [buffer_level $inputs 6 BUFx12f_ASAP7_75t_R scan_en_level$level]
     set tree "[llength $inputs] $tree"
     incr level
 }

@@ -1,10 +1,13 @@
 include = "signoff/hia.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/hia.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+synth = "$build/synth/hia.v"
+def = "$build/pnr/final.def"
+gds = "$build/pnr/final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -83,3 +86,16 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement"
+
+# structure
+[[allow]]
+what = "constant_output"
+names = ["axi_awsize", "axi_awburst", "axi_awlock", "axi_awcache", "axi_awprot", "axi_awqos",
+         "axi_arsize", "axi_arburst", "axi_arlock", "axi_arcache", "axi_arprot", "axi_arqos",
+         "axi_awid[1]", "axi_awid[2]", "axi_awid[3]", "axi_arid[1]", "axi_arid[2]", "axi_arid[3]"]
+reason = "every AXI request has size 16 bytes, INCR bursts, normal access, no lock, protection or QoS, and IDs 0 and 1 only"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "axi_bresp[0]", "axi_rresp[0]"]
+reason = "registers are word aligned; OKAY and EXOKAY are both success, and SLVERR and DECERR both failure, so the low response bit is not needed"
