@@ -246,7 +246,13 @@ Floorplan
 The die is a rectangle of 2:1, wider than tall, sized for 54% starting utilization. Starting utilization is the
 cell area of the placed scan netlist plus the memories over the core area, at global placement. The first
 estimate was about 7,700 um2 of cells and 2,350 um2 of memories, so a core of about 18,600 um2 (193 x 96 um). The
-outline is fixed at RTL freeze from the measured scan netlist.
+scan netlist at 12 rings measures about 10,700 um2 of cells, so the floorplan script now computes a core of
+220.3 x 110.2 um (die 223.0 x 111.5 um). The outline is fixed at RTL freeze from the measured scan netlist.
+
+The memories stand in two rows of four 128x64 columns in the east half, the transmit buffer and prefetcher pairs
+in the upper row facing west and the four staging memories in the lower row, with the ring manager's memory west
+of them. Each memory is stepped by whole sites and rows until its pins lie on the M4 and M5 routing tracks,
+because pins off the tracks cannot be reached by the router.
 
 ================ =================================================================================
 Region           Contents
