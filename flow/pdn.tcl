@@ -18,6 +18,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 
+# M7 straps carry the M6 straps up to M8, so that no via stack lands M6 or M7 wider than their rules allow
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+
 # upper mesh, free of signals
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
@@ -25,20 +28,20 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# The stacks to M8 and the vias to M9 are pitched by hand, because the generated arrays break
-# the V6, V7 and V8 spacing rules.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# The vias above M6 are pitched by hand, because the generated arrays break the V6, V7 and V8
+# spacing rules.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # macros
 # Each macro draws several milliwatts through its M4 bars, so it gets M5 straps at five times
-# the core's density, tied to M6 and to the upper mesh right above it.
+# the core's density, tied to the M6 straps above it.
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -default
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078}
 
 pdngen
 
