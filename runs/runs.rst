@@ -14,4 +14,5 @@ No. Run                               Stage reached  WNS (ps) TNS (ps)  Hold(ps)
 5   route, macros off the M4 tracks   global route   +81.9    0         +12.0    0        \-     \-         004
 6   route, macros on the tracks       GDS            +93.1    0         +9.7     0        0      \-         004
 7   whole sign-off of run 6           sign-off       +96.4    0         +9.3     0        278    11,724     005
+8   grid through M7, slew repair      sign-off, part +53.9    0         +8.0     0        0      \-         006
 === ================================= ============== ======== ========= ======== ======== ====== ========== ==============

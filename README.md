@@ -37,10 +37,10 @@ Layout and sign-off figures come from the layout built at commit `3f2ab3c` and t
 | Starting utilization | 54% | 55.3% at global placement | `make check-floorplan` |
 | Outline | 2:1, wider than tall | 223.0 x 111.5 um die | `make check-floorplan` |
 | Router violations | none | 0 | run 6 |
-| Static IR drop | 3% per rail | 1.33% (9.3 mV) | sign-off `ir` |
+| Static IR drop | 3% per rail | 1.33% (9.3 mV); 5.26% on the current grid, open | sign-off `ir`; run 8 |
 | Power on the workload | no limit | 108.1 mW at TT, 79.6 mW of it in the memories' Liberty | sign-off `power` |
-| DRC | no class beyond a stock block's | 278 markers in 2 rules, open | sign-off `drc` |
-| Slew, capacitance, fanout | Liberty and SDC limits | 9 scan enable pins over the slew limit, open | sign-off `electrical` |
+| DRC | no class beyond a stock block's | 278 markers in 2 rules; none on the current grid | sign-off `drc`; run 8 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 9 scan enable pins over; none on the current flow | sign-off `electrical`; run 8 |
 
 ## Closed and open
 
@@ -57,10 +57,11 @@ Closed:
 
 Open:
 
-- DRC: 237 markers of the M6 width rule and 41 of the V7 enclosure rule, on the power grid's via stacks from M5 to
-  the M8 straps. The grid needs M7 straps and legal landings.
-- Electrical: the scan enable tree misses the 320 ps slew limit at 5 to 9 pins by up to 17 ps. A design repair
-  on routed estimates was added and is not yet judged.
+- Static IR drop: the current flow's grid reaches M8 through M7 straps, which cleared the DRC markers of the first
+  whole run, but the memories now draw their current through the sparse core straps and the drop reads 5.26% on
+  VDD and 3.81% on VSS against 3% (run 8). The layout of the first whole run read 1.33% with 278 DRC markers.
+- The whole sign-off has not been run again on the current flow; run 8 judged drc, ir, grid, routing,
+  electrical and slack on it (setup +53.9 ps, hold +8.0 ps, no DRC marker, no slew over).
 - The sign-off figures are not recorded in `runs/signoff.csv` while the run fails.
 - RTL freeze with the outline fixed from the measured netlist, and the kit-update ECO.
 
