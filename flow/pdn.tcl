@@ -35,13 +35,19 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # macros
-# Each macro draws several milliwatts through its M4 bars, so it gets M5 straps at five times
-# the core's density, tied to the M6 straps above it.
+# Each memory draws several milliwatts through its M4 bars. Over each one the macro grid has M5
+# straps at five times the core's density, M6 straps at five times and M7 straps at two and a half
+# times, each tied to the layer above, so that the memory's current reaches the M8 straps within a
+# few micrometres; the core's M6 and M7 straps alone carried it up to 8 um sideways (runs/006).
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -default
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.513
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.544 -pitch 4.32 -offset 0.8
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers {M7 M8} -cut_pitch {0.078 0.078}
 
 pdngen
 
