@@ -40,7 +40,7 @@ report_corner_timing "global route, before repair" $summary
 # repair on global routes
 global_route -start_incremental
 # slew on routed estimates: the scan enable tree's upper levels missed the 320 ps limit after routing
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

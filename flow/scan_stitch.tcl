@@ -131,8 +131,10 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 close $chain_file
 
 # scan enable tree
-# Leaves drive runs of 24 neighbours along the chains, and each level above takes runs of
-# eight buffers of the level below, up to one root beside the pin. Clock gates join the nearest leaf.
+# Leaves drive runs of 24 neighbours along the chains, and each level above takes groups of six
+# neighbouring buffers of the level below, up to one root beside the pin. Clock gates join the
+# nearest leaf. (Runs of six along the chain order spanned up to 190 um of the die at the second
+# level, and their inputs missed the slew limit after routing.)
 set scan_en_net [port_net scan_en]
 set gate_sinks {}
 foreach iterm [$scan_en_net getITerms] {
@@ -150,11 +152,38 @@ proc mean_point {points} {
     return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 
-proc buffer_level {sinks size master prefix} {
+# Groups of at most size points that lie close together: the set is halved across its longer side,
+# the first half a whole number of groups, until each part fits one group.
+proc spatial_groups {points size} {
+    set count [llength $points]
+    if {$count <= $size} {
+        return [list $points]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$spread_x >= $spread_y ? 1 : 2}]
+    set sorted [lsort -real -index $index $points]
+    set groups [expr {($count + $size - 1) / $size}]
+    set first [expr {(($groups + 1) / 2) * $size}]
+    return [concat [spatial_groups [lrange $sorted 0 [expr {$first - 1}]] $size] \
+        [spatial_groups [lrange $sorted $first end] $size]]
+}
+
+# runs of neighbours along the chains for the leaves (grouped = 0), groups by place above them
+proc buffer_level {sinks size master prefix {grouped 0}} {
     set block [ord::get_db_block]
     set inputs {}
-    for {set start 0} {$start < [llength $sinks]} {incr start $size} {
-        set group [lrange $sinks $start [expr {$start + $size - 1}]]
+    if {$grouped} {
+        set groups [spatial_groups $sinks $size]
+    } else {
+        set groups {}
+        for {set start 0} {$start < [llength $sinks]} {incr start $size} {
+            lappend groups [lrange $sinks $start [expr {$start + $size - 1}]]
+        }
+    }
+    foreach group $groups {
         set name ${prefix}_[llength $inputs]
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
         set net [odb::dbNet_create $block ${name}_out]
@@ -189,7 +218,7 @@ set level 1
 set inputs $leaves
 set tree "[llength $leaves]"
 while {[llength $inputs] > 6} {
-    set inputs [buffer_level $inputs 6 BUFx12f_ASAP7_75t_R scan_en_level$level]
+    set inputs [buffer_level $inputs 6 BUFx12f_ASAP7_75t_R scan_en_level$level 1]
     set tree "[llength $inputs] $tree"
     incr level
 }
