@@ -246,8 +246,10 @@ Floorplan
 The die is a rectangle of 2:1, wider than tall, sized for 54% starting utilization. Starting utilization is the
 cell area of the placed scan netlist plus the memories over the core area, at global placement. The first
 estimate was about 7,700 um2 of cells and 2,350 um2 of memories, so a core of about 18,600 um2 (193 x 96 um). The
-scan netlist at 12 rings measures about 10,700 um2 of cells, so the floorplan script now computes a core of
-220.3 x 110.2 um (die 223.0 x 111.5 um). The outline is fixed at RTL freeze from the measured scan netlist.
+scan netlist of the frozen RTL (section RTL freeze) measures 10,835.0 um2 of cells and 2,349.3 um2 of memories,
+which at 54% need 24,415 um2. The outline is fixed from that figure in the floorplan script: a core of 409 rows,
+220.86 x 110.43 um (24,390 um2, 54.1% at the floorplan), and a die of 223.02 x 111.51 um with margins of 1.08 um
+at the sides and 0.54 um at top and bottom.
 
 The memories stand in two rows of four 128x64 columns in the east half, the transmit buffer and prefetcher pairs
 in the upper row facing west and the four staging memories in the lower row, with the ring manager's memory west
@@ -268,9 +270,15 @@ West half        Per-ring state of the ring manager
 ================ =================================================================================
 
 Channels between memories are at least 12 um wide, and no row beside a memory is too short for a tap within
-30 um. Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps and M8 and M9 straps, with the M9
-straps as the block's supply pins. Static IR drop is at most 3% on each rail, with 3 mW for each of the nine
-memories.
+30 um. Signals use M1 to M7. The grid has M1 and M2 rails, M5, M6 and M7 straps and M8 and M9 straps, with the
+M9 straps as the block's supply pins; each layer is tied only to the next, so that no via stack lands a strap
+wider than its layer allows. Over each memory a denser grid of M5 (1.08 um pitch), M6 (2.16 um) and M7 (4.32 um)
+straps carries the memory's current from its M4 bars up to the M8 straps. Static IR drop is at most 3% on each
+rail, with 3 mW for each of the nine memories.
+
+The block is one flat level, so no timing across a hierarchy of separately built partitions applies: the
+sign-off's timing of the flat layout is the block's timing. The power and IR drop figures are estimates: the
+memories have only a typical Liberty view, and the sign-off adds the limits' 3 mW for each memory.
 
 ============= ========================================== ============
 Interface     Pins                                       Edge, layer
@@ -297,3 +305,15 @@ The specification and a reference model came before the RTL. Two Murphi models c
 Bluestem-HIA protocol models). The self-checking top-level testbench is written from the interface document and
 this specification. Its runs and what each covers are listed in the verification document, and the review
 findings with the run that covers each are in the design review.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit ``cddda3e``: the files under ``rtl/`` and the memory models under
+``macros/`` have not changed since. The first whole sign-off of the layout (run 7 in the runs table) called for no
+RTL change: its timing, crossings, equivalence, RTL-to-netlist and coverage checks passed, and its structure
+failures were constant outputs and unread inputs that the interface defines, now allowed with their reasons in
+the sign-off configuration. The outline was fixed from the scan netlist of this RTL (section Floorplan).
+
+From the freeze on, an RTL change needs a reason from a sign-off report, a design review finding or a failing
+test, named in its commit, and the coverage check runs in every landing's checks.

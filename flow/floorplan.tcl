@@ -25,13 +25,13 @@ foreach inst [$block getInsts] {
 }
 
 # core of 2:1 for the starting utilization
-# The outline follows the netlist until the RTL is frozen; then core_rows is set here.
+# Fixed at RTL freeze: the scan netlist of the frozen RTL measures 10,835.0 um2 of cells and
+# 2,349.3 um2 of memories, which at 54% give 24,415 um2, a core of 2:1 409 rows tall.
+# The sizing that gave it stays below as a figure in the log.
 set target_utilization 0.54
-set core_rows ""
-if {$core_rows eq ""} {
-    set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-    set core_rows [expr {round(sqrt($core_area / 2.0) / $row_height)}]
-}
+set core_rows 409
+set sized_rows [expr {round(sqrt(($cell_area + $macro_area) / $target_utilization / 2.0) / $row_height)}]
+puts "core rows fixed at $core_rows; this netlist at 54% would give $sized_rows"
 set core_height [expr {$core_rows * $row_height}]
 set core_width [expr {2.0 * $core_height}]
 puts [format "scan netlist %.1f um2 of cells, %.1f um2 of macros; core %.2f x %.2f um, utilization %.1f%%" \

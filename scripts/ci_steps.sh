@@ -35,7 +35,7 @@ signoff_ok() {
 
 mkdir -p build/ci
 log=build/ci/function.log
-step "sign-off function checks" signoff_ok signoff run signoff/hia.toml --only lock,design,bench,mutants -j 4 --out build/ci/function
+step "sign-off function and coverage checks" signoff_ok signoff run signoff/hia.toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/function
 step "flow through global placement" make flow-ci
 step "equivalence of the placed netlist" make equivalence-placed
 log=build/ci/early.log
