@@ -24,3 +24,27 @@ $(BUILD)/stamps/rtl.sha: $(RTL_FILES) $(MACRO_MODELS) FORCE
 .PHONY: ci
 ci:
 	bash scripts/ci_steps.sh
+
+# the whole sign-off and the project's own checks on the final layout, from a clean checkout
+.PHONY: signoff
+signoff: gds
+	bash scripts/signoff_steps.sh
+
+# SLVT share of the routed netlist's standard cells (at most SLVT_LIMIT percent)
+.PHONY: slvt-final slvt-final-selftest
+slvt-final: $(PNR)/final.def
+	@python3 scripts/count_cells.py --max-slvt-percent $(SLVT_LIMIT) $(PNR)/hia_final.v $(SLOW_LIBS) $(MACRO_LIBS) \
+		> $(PNR)/reports/slvt_final.txt || { tail -n 5 $(PNR)/reports/slvt_final.txt; exit 1; }
+	@grep -E "^(LVT|RVT|SLVT) " $(PNR)/reports/slvt_final.txt
+	@echo "slvt-final PASS: at most $(SLVT_LIMIT)%"
+
+# the same check on a copy of the routed netlist with every cell turned SLVT must fail
+slvt-final-selftest: $(PNR)/final.def
+	@mkdir -p $(PNR)/selftest
+	@sed -E 's/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /' $(PNR)/hia_final.v > $(PNR)/selftest/all_slvt.v
+	@if python3 scripts/count_cells.py --max-slvt-percent $(SLVT_LIMIT) $(PNR)/selftest/all_slvt.v \
+		$(SLOW_LIBS) $(MACRO_LIBS) > $(PNR)/selftest/all_slvt.txt 2>&1; then \
+		echo "slvt-final-selftest: an all-SLVT netlist passed"; exit 1; fi
+	@grep -q "SLVT is 100.0% of the cells" $(PNR)/selftest/all_slvt.txt || \
+		{ echo "slvt-final-selftest: wrong failure"; tail -n 3 $(PNR)/selftest/all_slvt.txt; exit 1; }
+	@echo "slvt-final-selftest PASS: an all-SLVT netlist fails"

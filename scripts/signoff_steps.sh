@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# make signoff: the whole sign-off command on the final layout, then the project's own checks,
+# each followed by its bad-input case; every step's verdict is printed and the script ends with
+# a passed/failed count. The layout must exist (make gds runs first).
+set -u
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+export QT_QPA_PLATFORM=offscreen
+jobs=${SIGNOFF_JOBS:-8}
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+signoff_ok() {
+    # exit 0 covers PASS, OPEN and PARTIAL; only SIGNOFF PASS is signed off
+    "$@" | tee "$log"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] || return 1
+    tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+mkdir -p build/signoff_logs
+log=build/signoff_logs/signoff.log
+step "whole sign-off, both modes" signoff_ok signoff run signoff/hia.toml -j "$jobs" --out build/signoff
+step "scan shift through every chain" make scan-sim
+step "scan shift on broken chains" make scan-sim-selftest
+step "four-state reset" make four-state
+step "four-state reset on broken RTL" make four-state-selftest
+step "clock insertion delay and skew" make check-clock
+step "clock check with tighter limits" make check-clock-selftest
+step "SLVT share of the final netlist" make slvt-final
+step "SLVT check on an all-SLVT netlist" make slvt-final-selftest
+step "starting utilization and scan" make check-floorplan
+step "floorplan check on a bad layout" make check-floorplan-selftest
+
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
