@@ -7,6 +7,9 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 export QT_QPA_PLATFORM=offscreen
 jobs=${SIGNOFF_JOBS:-8}
+# SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv (not in CI, which can't record)
+record=()
+[ -n "${SIGNOFF_RECORD:-}" ] && record=(--record)
 
 passed=0
 failed=0
@@ -37,7 +40,7 @@ signoff_ok() {
 
 mkdir -p build/signoff_logs
 log=build/signoff_logs/signoff.log
-step "whole sign-off, both modes" signoff_ok signoff run signoff/hia.toml -j "$jobs" --out build/signoff
+step "whole sign-off, both modes" signoff_ok signoff run signoff/hia.toml -j "$jobs" "${record[@]}" --out build/signoff_whole
 step "scan shift through every chain" make scan-sim
 step "scan shift on broken chains" make scan-sim-selftest
 step "four-state reset" make four-state
