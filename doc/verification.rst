@@ -330,3 +330,29 @@ The targets are ``scan-sim-selftest`` and ``four-state-selftest``. In the crosse
 
 Neither check covers capture, the scan outputs' timing or a netlist with the clock tree. The four-state run
 checks idle outputs only, so unknowns that appear with traffic are left to the testbench.
+
+Layout checks
+-------------
+
+``make signoff`` runs the whole sign-off command and then the project's own checks on the final layout, each
+followed by its bad-input case. None of them repeats a check of the sign-off command.
+
+==================================== ================================================ =============================
+Check                                What it measures                                 Bad input that must fail
+==================================== ================================================ =============================
+``scan-sim``, ``four-state``         as above                                         as above
+``check-clock``                      clk insertion delay (at most 350 ps) and skew    ``clock_tight_limits``: limits
+                                     (at most 80 ps) from the pin to every register   of 100 ps and 5 ps, so both
+                                     and memory clock pin, at SS and at FF, one       items fail at both corners
+                                     session a corner
+``slvt-final``                       SLVT share of the routed netlist's standard      a copy of the routed netlist
+                                     cells (at most 32%)                              with every cell turned SLVT
+``check-floorplan``                  starting utilization at global placement (54%    ``floorplan_rotated_macro_
+                                     within 2 points), 2:1 outline, keep-outs,        moved_pin``: a memory rotated
+                                     channels, pins, memory places, scan chains and   and a pin moved
+                                     routing layers
+==================================== ================================================ =============================
+
+The targets of the bad cases are ``check-clock-selftest``, ``slvt-final-selftest`` and
+``check-floorplan-selftest``. CI runs the floorplan check and its case on every landing; the others need the
+routed layout and run under ``make signoff``.
