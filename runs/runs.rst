@@ -15,4 +15,11 @@ No. Run                               Stage reached  WNS (ps) TNS (ps)  Hold(ps)
 6   route, macros on the tracks       GDS            +93.1    0         +9.7     0        0      \-         004
 7   whole sign-off of run 6           sign-off       +96.4    0         +9.3     0        278    11,724     005
 8   grid through M7, slew repair      sign-off, part +53.9    0         +8.0     0        0      \-         006
+9   M6 and M7 straps over memories    sign-off, part +74.7    0         +7.7     0        0      \-         007
+10  scan enable groups by place       sign-off, part +60.9    0         +8.4     0        \-     \-         007
+11  whole sign-off of run 10          sign-off       +65.6    0         +7.5     0        0      11,773     008
 === ================================= ============== ======== ========= ======== ======== ====== ========== ==============
+
+Run 10's slack figures are the flow's own report after routing. Sign-off passed electrical and slack on that
+layout, and the run was stopped during its clocks check, before it printed figures, to start run 11, the whole
+sign-off of the same layout.

@@ -1,0 +1,20 @@
+name,figure,value
+hia,bench_rx_packet_cycles,16.32
+hia,bench_short_frame_packet_cycles,18.02
+hia,bench_short_frame_rx_packet_cycles,17.87
+hia,bench_short_frame_tx_packet_cycles,18.02
+hia,bench_tx_one_credit_packet_cycles,16.22
+hia,bench_tx_packet_cycles,16.27
+hia,cell_area_um2,11773.1
+hia,core_area_um2,24389.6
+hia,die_area_um2,24869
+hia,excepted_endpoints,373
+hia,exceptions,14
+hia,hold_slack_ns,0.00746
+hia,max_delays_ns,15.943
+hia,period_ns,0.943
+hia,power_mw,108.085
+hia,setup_slack_ns,0.065565
+hia,synth_cells,57882
+hia,timed_endpoints,78478
+hia,wire_length_um,450157
