@@ -72,7 +72,7 @@ R1 to R5. The plan was then fixed as below. Runs are named as the testbench name
    * - D12
      - medium
      - Sizing the core after scan and repair gives 47 to 52% starting utilization.
-     - Starting utilization measured on the placed scan netlist; outline fixed at RTL freeze.
+     - Starting utilization measured on the placed scan netlist; outline fixed at RTL freeze (409 rows, sized from the scan netlist of the RTL at ``cddda3e``).
      - Floorplan check in CI
    * - R1
      - high

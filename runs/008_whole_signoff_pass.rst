@@ -78,3 +78,12 @@ The SLVT share of the routed netlist is 2.8% (1,892 SLVT, 1,346 LVT and 65,318 R
    FAIL insertion/clk    fast: max 147.7 ps, mean 133.0 ps over 18905 pins, limit 100 ps
    FAIL skew/clk         fast: 23.0 ps (124.7 to 147.7), limit 5 ps
    clock_tight_limits: fails as expected on insertion/clk skew/clk
+
+Run 12 drew a second sample of the deck's windows on the same layout, as a review of the drc check:
+``signoff run signoff/hia.toml --only drc --seed 2 -j 8``.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 801 s
+           note: the deck ran on 56 of the die's 276 windows; --seed draws others
+           note: 41529 markers lie in 14 rules that stock blocks break too, and are not judged

@@ -68,7 +68,8 @@ Open:
 
 - Hold slack at FF is +7.5 ps, under 10 ps of margin; the sign-off passes it, but a later change to the clock
   tree or the kit can take it below zero.
-- The drc check samples 56 of the die's 276 windows; other draws (`--seed`) have not been run.
+- The drc check samples 56 of the die's 276 windows. A second draw (`--only drc --seed 2`, run 12) also passed;
+  windows outside both draws have not been checked.
 - The memories' power and timing views are typical only, so the power, IR drop and memory path figures are
   estimates (the sign-off says so in its notes).
 - The kit-update ECO named in the plan has no issue yet.
