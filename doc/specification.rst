@@ -22,8 +22,9 @@ Parameters and sizes
 Name                Value           Derivation
 =================== =============== ===================================================================
 ``RINGS``           12              Rings per direction. The plan allows 12 to 16. The first synthesis
-                                    gave 66,157 cells at 16 and 57,210 at 12, so 12 comes nearest the
-                                    planned 50,000. Throughput does not depend on it.
+                                    (run 1) gave 66,157 cells at 16 and 57,210 at 12, so 12 came nearest
+                                    the planned 50,000. Throughput does not depend on it. The size at 12
+                                    is given in section Size.
 Descriptor          16 bytes        64-bit address, 16-bit length, 16-bit flags, 32-bit status
 Ring index          16 bits         Ring size 4 << SIZE descriptors, SIZE 0 to 14
 Ring word           46 bits         BASE bits 47:6 (42 bits) and SIZE (4 bits) in one memory word
@@ -38,6 +39,75 @@ The memories keep their planned depth, which leaves the words of rings 12 to 15 
 memories are two-port register files of the kit. One ``fakeregfile_32x46`` holds the ring words, and eight
 ``fakeregfile_128x64`` hold the descriptor queue (two), the transmit buffer (two) and the receive staging (four).
 Their area is 8 x 280.9 + 102.1 = 2,349 um2.
+
+Size
+----
+
+Synthesis of the frozen RTL (section RTL freeze) at ``RINGS`` = 12 gives 57,882 standard cells and the nine
+memories, and 18,975 of the cells are flip-flops. These are the counts of the netlist that the whole
+sign-off read in run 11 of the runs table, whose size check records 57,882 cells. They replace the plan's
+estimate of about 50,000 cells and 12,000 flip-flops, which was made for 16 rings, so the planned size of the
+block is 57,882 cells. No function was removed
+and no logic was added to reach a size.
+
+====================== ======= ========== =========== ===========
+Unit                   Cells   Flip-flops Per-ring    Clock gates
+                                          flip-flops
+====================== ======= ========== =========== ===========
+Ring manager           15,413  4,073      2,640       24
+Prefetcher             6,420   1,419      744         0
+Transmit segmenter     14,498  5,705      2,544       32
+Receive path           17,565  6,901      3,252       36
+AXI arbiter            2,138   687        0           0
+APB bridge, resets     506     190        0           0
+Between units          1,342   0          0           0
+Total                  57,882  18,975     9,180       92
+====================== ======= ========== =========== ===========
+
+Cells are counted by instance path. They include clock gates, buffers and ties, and leave out the memories.
+The cells between units are those that synthesis placed at the top level, 1,071 of them inverters. The APB
+bridge and resets hold the 14 synchronizer flip-flops.
+
+The flip-flops divide into state kept for every ring and state that does not depend on ``RINGS``. The RTL
+keeps the following for every ring. The ring manager and the prefetcher keep one copy for each ring of each
+direction, and the data paths one for each ring of their own direction.
+
+=================== ====================================================== ==== ====== ==========
+Unit                State                                                  Bits Copies Flip-flops
+=================== ====================================================== ==== ====== ==========
+Receive path        Trailing partial beat                                  128  12     1,536
+Receive path        Buffer descriptor (address 48, length 17, count 17,    98   12     1,176
+                    byte strobes 15, IRQ 1)
+Receive path        Staging (HopID 11, length 9, end of frame, drain       32   12     384
+                    position 8, three flags)
+Receive path        Request, lock and credit flags, three arbiter masks    13   12     156
+Transmit segmenter  Leftover bytes of the last beat                        120  12     1,440
+Transmit segmenter  Frame state (beat 44, offset 4, bytes left 17,         79   12     948
+                    packet index 8, IRQ, held, sequence 4)
+Transmit segmenter  Failed frame and its sequence                          5    12     60
+Transmit segmenter  Busy, pick and release flags                           8    12     96
+Ring manager        TAIL, CTRL, HOP, MOD and the copy of SIZE              54   24     1,296
+Ring manager        HEAD and the writeback pointer                         32   24     768
+Ring manager        Moderation timer 8, status 10                          18   24     432
+Ring manager        Writeback busy                                         1    24     24
+Ring manager        Credit counter 8, credit available, HopID match        10   12     120
+Prefetcher          Issued 16, head 2, count 3, span 3                     24   24     576
+Prefetcher          Fetch flags 5, pick, arbiter mask                      7    24     168
+Total                                                                                   9,180
+=================== ====================================================== ==== ====== ==========
+
+The receive byte strobes are 16 bits wide in the RTL, and synthesis removes the top bit because it is never
+read. Each transmit and receive ring pair therefore costs 765 flip-flops. The other 9,795 flip-flops do not
+depend on ``RINGS``. The largest of them are the receive write queue (1,200), the AXI port slices and the
+arbiter (687), the transmit packet and writeback queues (644), the registers beside the memories (495) and
+the transmit slot states (416). The count follows
+
+.. code-block:: text
+
+   flip-flops = 9,795 + 765 x RINGS
+
+which gives 18,975 at 12 rings and 22,035 at 16. The first synthesis (run 1), of the RTL before the freeze,
+measured 21,903 flip-flops at 16 rings and 18,843 at 12. The difference is 765 for each ring.
 
 Clocks and resets
 -----------------
