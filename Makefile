@@ -19,6 +19,7 @@ $(BUILD)/stamps/rtl.sha: $(RTL_FILES) $(MACRO_MODELS) FORCE
 
 -include tools/*.mk
 -include model/model.mk
+-include eco/checks.mk
 -include eco/eco.mk
 
 # the checks of every landing, as CI runs them

@@ -1,6 +1,6 @@
 # the late kit update, written from the installed platform under build/kit
 
-KIT := $(BUILD)/kit
+KIT ?= $(BUILD)/kit
 KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
 KIT_INPUTS := $(KIT_PLATFORM)/setRC.tcl $(KIT_PLATFORM)/rcx_patterns.rules \
 	$(sort $(wildcard $(KIT_PLATFORM)/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*))
@@ -32,3 +32,40 @@ check-kit-selftest: $(KIT)/summary.txt
 		done < $$case/expected_failures; \
 		echo "$$name: fails as expected on $$(tr '\n' ' ' < $$case/expected_failures)"; \
 	done
+
+# clock insertion delay and skew by the updated extraction rules, in one session a corner:
+# on the frozen layout (the ECO's baseline) and on the ECO
+KIT_CLOCK_CHECK = PNR_SDC=$(PNR_SDC) CHECK_RULES=$(KIT)/rcx_patterns.rules CHECK_CORNER=$$corner \
+	openroad -no_init -no_splash -threads 4 -exit scripts/check_clock.tcl
+
+.PHONY: check-clock-baseline check-clock-eco
+check-clock-baseline: $(PNR)/final.def $(KIT)/summary.txt
+	@mkdir -p $(BUILD)/eco_baseline; failed=0; for corner in $(CLOCK_CORNERS); do \
+		log=$(BUILD)/eco_baseline/check_clock_$$corner.log; \
+		PNR_DIR=$(BUILD)/eco_baseline CHECK_DEF=$(PNR)/final.def $(KIT_CLOCK_CHECK) > $$log 2>&1 || failed=1; \
+		grep -E '^(PASS|FAIL)' $$log || { echo "FAIL no verdicts at $$corner"; failed=1; }; \
+	done; exit $$failed
+
+check-clock-eco: $(ECO)/final.def $(KIT)/summary.txt
+	@failed=0; for corner in $(CLOCK_CORNERS); do \
+		log=$(ECO)/logs/check_clock_$$corner.log; \
+		PNR_DIR=$(ECO) CHECK_DEF=$(ECO)/final.def $(KIT_CLOCK_CHECK) > $$log 2>&1 || failed=1; \
+		grep -E '^(PASS|FAIL)' $$log || { echo "FAIL no verdicts at $$corner"; failed=1; }; \
+	done; exit $$failed
+
+# GDS of the ECO, streamed as the frozen layout's
+.PHONY: eco eco-gds picture-eco
+$(ECO)/final.gds: $(ECO)/final.def $(PNR)/klayout.lyt flow/stream_gds.py
+	GDS_ALLOW_EMPTY='fake.*' /usr/bin/time -f "eco gds: %e s, %M KB" -o $(ECO)/logs/gds.time \
+		klayout -zz -rd tech_file=$(PNR)/klayout.lyt -rd def_file=$(ECO)/final.def \
+		-rd top_cell=hia -rd cell_files="$(GDS_CELLS)" -rd out_file=$@ \
+		-r flow/stream_gds.py > $(ECO)/logs/gds.log 2>&1 || { tail -20 $(ECO)/logs/gds.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(ECO)/logs/gds.log || true
+	@cat $(ECO)/logs/gds.time
+eco-gds: $(ECO)/final.gds
+eco: eco-gds
+
+doc/layout_eco.png: $(PNR_SETTINGS) flow/picture_routed.tcl $(ECO)/final.def
+	QT_QPA_PLATFORM=offscreen PNR_DIR=$(ECO) PNR_PICTURE=$@ \
+		openroad -no_init -no_splash -threads 1 -log $(ECO)/logs/picture_routed.log -exit flow/picture_routed.tcl > /dev/null
+picture-eco: doc/layout_eco.png

@@ -6,6 +6,11 @@ if {[info exists ::env(CHECK_INSERTION_LIMIT)]} {
     set insertion_limit $::env(CHECK_INSERTION_LIMIT)
 }
 set skew_limit $clock_skew_limit
+# the kit update's extraction rules, where given
+set rules [file join $platform rcx_patterns.rules]
+if {[info exists ::env(CHECK_RULES)]} {
+    set rules $::env(CHECK_RULES)
+}
 if {[info exists ::env(CHECK_SKEW_LIMIT)]} {
     set skew_limit $::env(CHECK_SKEW_LIMIT)
 }
@@ -29,7 +34,7 @@ if {[catch {
     read_timing_setup
     set_propagated_clock [all_clocks]
     set spef [file join $results check_clock_$corner.spef]
-    extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
+    extract_parasitics -ext_model_file $rules
     write_spef $spef
     read_spef $spef
 } message]} {
