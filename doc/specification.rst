@@ -310,6 +310,14 @@ The clock tree is built from the pin with SLVT buffers and inverters. Its budget
 east half and 250 ps below, within the limits of 350 ps insertion delay and 80 ps skew. Registers on port paths
 stay within 30 ps of the mean arrival.
 
+The plan's double width and spacing on the tree's long leg is applied as double spacing only. The kit's width
+table for M6 and M7 allows 32 nm and then 160, 288, 416 and 544 nm, so a 64 nm wire is illegal there, and the
+next legal width would take five tracks for each trunk wire. The 241 nets above the leaf buffers therefore get
+a rule of 64 nm spacing at the minimum width, assigned after the tree is built. The tree builder's own rule
+is turned off (``-apply_ndr none``), so that the trunk carries one rule, on exactly the nets above the leaves. With that tree, the clock
+check reads 223.7 ps of insertion delay and 31.3 ps of skew at SS and 147.7 ps and 23.0 ps at FF (run 11), and
+230.4, 32.7, 152.3 and 23.6 ps with the kit update's 12% of wire capacitance (run 13).
+
 Floorplan
 ---------
 
@@ -387,3 +395,150 @@ the sign-off configuration. The outline was fixed from the scan netlist of this 
 
 From the freeze on, an RTL change needs a reason from a sign-off report, a design review finding or a failing
 test, named in its commit, and the coverage check runs in every landing's checks.
+
+Kit update
+----------
+
+The kit update arrives after the frozen design signs off. It bans every buffer and inverter below x2 drive and
+every inverting AND-OR or OR-AND cell with more than four inputs, in every Vt, and raises wire capacitance by 12%
+on M2 to M7. ``make kit`` applies it by script to the installed ASAP7 platform and writes the updated kit under
+``build/kit``. No file of the kit is copied into the repository.
+
+The banned masters are derived from the SS Liberty of the RVT, LVT, SLVT and SRAM cells. A cell with one input
+whose function is a buffer or an inverter is banned when the drive in its name is below 2. A cell with more than
+four inputs is banned when its output is negative unate in every input and it is neither a NAND nor a NOR.
+
+================================== =================================================== ======== =======
+Family                             Cells                                               Each Vt  Masters
+================================== =================================================== ======== =======
+Inverters below x2                 INVx1, INVxp33, INVxp67                             3        12
+Buffers below x2                   HB1xp67, HB2xp67, HB3xp67, HB4xp67 (delay cells)    4        16
+AND-OR inverting, over 4 inputs    AOI221 (x1, xp5), AOI222, AOI32, AOI33, AOI311,     11       44
+                                   AOI321, AOI322, AOI331, AOI332, AOI333
+OR-AND inverting, over 4 inputs    OAI221, OAI222, OAI32, OAI33, OAI311, OAI321,       10       40
+                                   OAI322, OAI331, OAI332, OAI333
+Compound inverting, 5 inputs       A2O1A1O1Ixp25                                       1        4
+Total                                                                                  29       116
+================================== =================================================== ======== =======
+
+Wire capacitance is multiplied by 1.12 on M2 to M7 and by nothing elsewhere. Resistance, M1, M8, M9 and the vias
+keep their installed values.
+
+================================ ================================================================================
+File under ``build/kit``         Contents
+================================ ================================================================================
+``banned_masters.txt``           The banned masters with their family, input count and drive
+``dont_use.tcl``                 The same list as a Tcl variable, which the ECO adds to the layout's dont-use list
+``replacements.txt``             For each banned master, the legal cells of the same function and Vt
+``setRC.tcl``                    Layer RC for placement and repair: capacitance of M2 to M7 and of the signal and
+                                 clock wire estimates times 1.12
+``rcx_patterns.rules``           Extraction rules for sign-off: coupling and fringe capacitance in every metal 2
+                                 to 7 table times 1.12, resistance tables unchanged
+``summary.txt``                  Counts by family
+================================ ================================================================================
+
+A banned inverter is replaced by ``INVx2`` and a banned buffer by ``BUFx2`` of the same Vt. A banned AND-OR or
+OR-AND cell is replaced by its non-inverting twin of the same inputs and an ``INVx2`` on the output. Eight of the
+22 families (A2O1A1O1I, AOI311, AOI321, AOI331, OAI311, OAI321, OAI322 and OAI32) have no twin in the kit, and
+the ECO stops on one of them. The frozen netlist holds none of the 88 masters of those families.
+
+``make check-kit`` holds the written files to the rule against the installed platform. The layer RC and every
+row of the extraction rules must carry 1.12 times the installed capacitance on M2 to M7 and the installed value
+everywhere else, and the banned list must equal the one that the cell names give by family and drive or by the
+input count that the name spells. ``make check-kit-selftest`` damages a copy of the update in three ways (M8
+capacitance scaled, M4 left as installed, one banned master left off the list), and the check must fail on each.
+
+The sign-off configuration of the ECO (``signoff/hia_eco.toml``) gives the SS, TT and FF corners the updated
+extraction rules.
+
+Frozen layout on the updated kit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen routed layout was timed on the updated kit without a change (run 13 in the runs table). Its only
+banned instances are 11,456 ``INVx1`` (10,653 RVT, 592 LVT, 211 SLVT), most of them on the ``QN`` outputs of the
+flip-flops. The 12% of wire capacitance costs 5.6 ps of setup. Hold at FF gains 2.1 ps, because the data wires
+slow down more than the clock's shared branches.
+
+=============================== ================ ================== ========================================
+Figure                          Frozen, run 11   Updated kit, run 13 Worst path on the updated kit
+=============================== ================ ================== ========================================
+Setup, func, SS                 +65.6 ps         +60.0 ps           ``u_prefetch/u_issue/issue_q[1]`` to
+                                                                    ``ar_addr_q[47]``
+Setup, shift, SS                +7,233 ps        +7,223 ps
+Hold, both modes, FF            +7.5 ps          +9.6 ps            scan input of
+                                                                    ``u_rx_path/u_align/ring[3].partial_q[7]``
+Hold, both modes, SS            +29.4 ps         +29.9 ps
+Clock insertion, SS / FF        223.7 / 147.7 ps 230.4 / 152.3 ps   latest at ``u_prefetch/u_desc_hi`` memory
+Clock skew, SS / FF             31.3 / 23.0 ps   32.7 / 23.6 ps
+=============================== ================ ================== ========================================
+
+Slack, slew, capacitance and fanout are the sign-off's (``--only slack,electrical,clocks``), with parasitics
+extracted by the updated rules and 5% derates. Slew, capacitance and fanout passed. Insertion delay and skew are
+the project's clock check with the same rules, taken midway between early and late arrival.
+
+The ECO's hold repair can only use the cells that the update leaves legal. The ``HB*xp67`` delay cells have
+xp67 drive and are banned, and the frozen flow had kept them out too, because its dont-use list holds every
+``*xp*`` cell. Hold is repaired with ``BUFx2`` and larger buffers of the three Vts, as in the frozen flow, with a
+margin of 12 ps at FF on global-route estimates.
+
+The tree keeps its limits of 350 ps insertion delay and 80 ps skew on the updated kit, so the ECO leaves the
+clock tree as it is.
+
+Kit-update ECO
+--------------
+
+The ECO closes the kit update on the frozen routed database, so the frozen design's RTL and scripts stay as they
+are and ``make gds`` still rebuilds that database. ``make eco`` runs the ECO as a script of stages under
+``eco/``, each saving a database in ``build/eco``. Floorplan, macros, pins, grid and clock tree stay where they
+are, and no RTL or test change is needed.
+
+=========== ===================================================================================================
+Stage       Work
+=========== ===================================================================================================
+swap        Reads the frozen database with the updated layer RC, takes out the fill, replaces every banned
+            instance as section Kit update gives, and legalizes only the replaced cells while every other
+            cell is locked
+repair      Global routes every net, then repairs slew, capacitance, setup and hold with the banned masters
+            added to the dont-use list, and legalizes only new and resized cells around locked neighbours
+route       Takes the wires off every net with a new, resized or moved pin, routes globally, routes those nets
+            in detail, and puts the fill back
+finish      Writes the final DEF and netlist, extracts with the updated rules and reports timing by corner
+gds         Streams the GDS as for the frozen design
+=========== ===================================================================================================
+
+The ECO's own targets are three checks that ``make signoff`` runs, each with bad cases that must fail:
+``make check-eco-banned`` (no banned instance in the final netlist or DEF), ``make check-eco-unmoved`` (at least
+90% of the legal instances unmoved) and ``make check-eco-macros`` (every memory at its frozen place, orientation
+and FIXED status). The sign-off's own comparison with the frozen layout (``[frozen]`` in the ECO's
+configuration) keeps outline, pins, pin order, ports, logic and clock tree.
+
+Unmoved cells
+~~~~~~~~~~~~~
+
+The ECO starts from the frozen routed layout and must leave at least 90% of its legal logic cells unmoved.
+An instance of the start layout is legal when its master is not on the banned list of the kit update, so the
+banned instances that the ECO replaces are not part of the count. Logic cells are the standard cells other than
+fill (``FILLER*``) and tap cells (``TAPCELL*``). The register file macros are also left out, because their own
+rule holds each of them at its start location, orientation and FIXED status. A legal logic cell is unmoved when
+the final layout holds an instance of the same name and master at the same location and orientation. A change
+of placement status alone, as when a cell is locked from PLACED to FIXED, does not move it. A resized cell
+counts as moved even where its origin is kept, and so does a cell shifted to make room for a resized
+neighbour. The share is the number of unmoved legal logic cells over the number of legal logic cells in the
+start layout. Instances that the ECO adds, such as repair buffers, do not enter the share.
+
+A second share is reported without a target. It takes every instance, with fill, tap cells and macros. Fill
+is matched by master, location and orientation instead of by name, because it is removed and inserted again
+under new names, and it is therefore counted only as unmoved, removed or added. The check reports the
+following counts for each class and for the whole layout.
+
+=========  ====================================================================================
+Count      Definition
+=========  ====================================================================================
+legal      Start instances whose master is not banned
+unmoved    Legal instances found with the same name, master, location and orientation
+moved      Legal instances found under the same name but with another location, orientation
+           or master
+resized    Moved instances whose master has changed
+removed    Legal instances with no instance of the same name in the final layout
+added      Final instances with no instance of the same name in the start layout
+=========  ====================================================================================

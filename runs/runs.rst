@@ -19,6 +19,7 @@ No. Run                               Stage reached  WNS (ps) TNS (ps)  Hold(ps)
 10  scan enable groups by place       sign-off, part +60.9    0         +8.4     0        \-     \-         007
 11  whole sign-off of run 10          sign-off       +65.6    0         +7.5     0        0      11,773     008
 12  drc, second draw of windows       sign-off, drc  \-       \-        \-       \-       0      \-         008
+13  frozen layout on the updated kit  sign-off, part +60.0    0         +9.6     \-       \-     \-         009
 === ================================= ============== ======== ========= ======== ======== ====== ========== ==============
 
 Run 10's slack figures are the flow's own report after routing. Sign-off passed electrical and slack on that
