@@ -69,3 +69,41 @@ doc/layout_eco.png: $(PNR_SETTINGS) flow/picture_routed.tcl $(ECO)/final.def
 	QT_QPA_PLATFORM=offscreen PNR_DIR=$(ECO) PNR_PICTURE=$@ \
 		openroad -no_init -no_splash -threads 1 -log $(ECO)/logs/picture_routed.log -exit flow/picture_routed.tcl > /dev/null
 picture-eco: doc/layout_eco.png
+
+# the floorplan targets that the routed ECO can show; utilization and chains are judged on the
+# frozen layout at global placement, and the ECO's chains by the scan shift simulation
+.PHONY: check-floorplan-eco
+check-floorplan-eco: $(ECO)/final.def
+	PNR_DIR=$(ECO) CHECK_DEF=$(ECO)/final.def CHECK_CHAINS=$(PNR)/scan_chains.txt CHECK_SKIP="utilization chains" \
+		CHECK_SKIP_REASON="starting utilization and stitching belong to global placement" \
+		openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl
+
+# the four-state reset run on the ECO's routed netlist, with the kit's cell models
+.PHONY: four-state-eco scan-sim-eco slvt-eco
+four-state-eco: scan-sim-eco
+	@$(call four_state_run,$(ECO)/four_state,$(SCAN_KIT_MODELS) $(ECO)/scan_sim/vt_cells.v $(ECO)/hia_final.v); \
+	grep -E '^([a-z_]+  |read |FOUR-STATE)' $(ECO)/four_state/sim.log; \
+	if [ $$status -eq 0 ] && [ $$outputs -eq 11 ] && [ -z "$$unknown" ] && \
+	   grep -q '^FOUR-STATE PASS' $(ECO)/four_state/sim.log && ! grep -q FAIL $(ECO)/four_state/sim.log; then \
+	  echo "four-state-eco PASS in $$seconds s"; \
+	else \
+	  grep -m 5 -i -e error -e fatal $(ECO)/four_state/sim.log; \
+	  echo "four-state-eco FAIL: exit $$status, log in $(ECO)/four_state/sim.log"; \
+	  exit 1; \
+	fi
+
+# the scan shift through every chain of the ECO's routed netlist
+scan-sim-eco: $(ECO)/final.def
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO)/hia_final.v SCAN_DIR=$(ECO)/scan_sim
+
+# SLVT share of the ECO's routed netlist
+slvt-eco: $(ECO)/final.def
+	@python3 scripts/count_cells.py --max-slvt-percent $(SLVT_LIMIT) $(ECO)/hia_final.v $(SLOW_LIBS) $(MACRO_LIBS) \
+		> $(ECO)/reports/slvt_final.txt || { tail -n 5 $(ECO)/reports/slvt_final.txt; exit 1; }
+	@grep -E "^(LVT|RVT|SLVT) " $(ECO)/reports/slvt_final.txt
+	@echo "slvt-eco PASS: at most $(SLVT_LIMIT)%"
+
+# signoff's early checks of the ECO's configuration, on the placed frozen layout that CI builds
+.PHONY: pnr-early-eco
+pnr-early-eco: $(PNR)/6_detail_place.odb $(KIT)/summary.txt
+	signoff run signoff/hia_eco.toml --early $(PNR)/6_detail_place.def --out $(BUILD)/signoff_early_eco

@@ -9,8 +9,20 @@ proc verdict {item passed detail} {
     }
 }
 
+# Items that a routed layout can't show are left out on request, each with a line of its own:
+# starting utilization and the stitched chains exist only at global placement.
+set skipped {}
+if {[info exists ::env(CHECK_SKIP)]} {
+    set skipped $::env(CHECK_SKIP)
+}
+
 # A check that cannot run fails, with the reason as its detail.
 proc check {item body} {
+    global skipped
+    if {$item in $skipped} {
+        puts [format "SKIP %-13s %s" $item "not judged on this layout: $::env(CHECK_SKIP_REASON)"]
+        return
+    }
     if {[catch {uplevel 1 $body} message]} {
         verdict $item 0 "did not run: $message"
     }

@@ -42,6 +42,11 @@ log=build/ci/early.log
 step "early sign-off of the placed layout" make pnr-early
 step "floorplan and scan targets" make check-floorplan
 step "floorplan check on a bad layout" make check-floorplan-selftest
+step "kit update" make kit
+step "kit update against the installed kit" make check-kit
+step "kit check on damaged updates" make check-kit-selftest
+log=build/ci/early_eco.log
+step "early sign-off of the ECO configuration" signoff_ok make pnr-early-eco
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# make signoff: the whole sign-off command on the final layout, then the project's own checks,
-# each followed by its bad-input case; every step's verdict is printed and the script ends with
-# a passed/failed count. The layout must exist (make gds runs first).
+# make signoff: both levels, each by the whole sign-off command and then the project's own checks,
+# each followed by its bad-input case: the frozen design, then the kit update and its ECO. Every
+# step's verdict is printed and the script ends with a passed/failed count. The frozen layout must
+# exist (make gds runs first).
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
@@ -39,8 +40,11 @@ signoff_ok() {
 }
 
 mkdir -p build/signoff_logs
+
+# the frozen design
+step "hand-off views of hia" make handoff-hia
 log=build/signoff_logs/signoff.log
-step "whole sign-off, both modes" signoff_ok signoff run signoff/hia.toml -j "$jobs" "${record[@]}" --out build/signoff_whole
+step "whole sign-off of hia, both modes" signoff_ok signoff run signoff/hia.toml -j "$jobs" "${record[@]}" --out build/signoff_whole
 step "scan shift through every chain" make scan-sim
 step "scan shift on broken chains" make scan-sim-selftest
 step "four-state reset" make four-state
@@ -51,6 +55,26 @@ step "SLVT share of the final netlist" make slvt-final
 step "SLVT check on an all-SLVT netlist" make slvt-final-selftest
 step "starting utilization and scan" make check-floorplan
 step "floorplan check on a bad layout" make check-floorplan-selftest
+
+# the kit update and the ECO on the frozen layout
+step "kit update" make kit
+step "kit update against the installed kit" make check-kit
+step "kit check on damaged updates" make check-kit-selftest
+step "ECO to GDS" make eco
+step "hand-off views of hia_eco" make handoff-hia_eco
+log=build/signoff_logs/signoff_eco.log
+step "whole sign-off of hia_eco, both modes" signoff_ok signoff run signoff/hia_eco.toml -j "$jobs" "${record[@]}" --out build/signoff_eco
+step "no banned instance in the ECO" make check-eco-banned
+step "banned check on frozen netlists" make check-eco-banned-selftest
+step "legal cells unmoved by the ECO" make check-eco-unmoved
+step "unmoved check on moved layouts" make check-eco-unmoved-selftest
+step "macros at their frozen places" make check-eco-macros
+step "macro check on moved macros" make check-eco-macros-selftest
+step "ECO scan shift through every chain" make scan-sim-eco
+step "ECO four-state reset" make four-state-eco
+step "ECO clock insertion delay and skew" make check-clock-eco
+step "ECO SLVT share" make slvt-eco
+step "ECO floorplan" make check-floorplan-eco
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
