@@ -21,6 +21,7 @@ $(BUILD)/stamps/rtl.sha: $(RTL_FILES) $(MACRO_MODELS) FORCE
 -include model/model.mk
 -include eco/checks.mk
 -include eco/eco.mk
+-include handoff/handoff.mk
 
 # the checks of every landing, as CI runs them
 .PHONY: ci

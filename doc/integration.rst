@@ -40,8 +40,116 @@ Pins
 
 AXI pins are on the east edge (M4), the switch streams on the east half of the north edge (M5), APB and the
 interrupt wires on the south edge (M5), clk and rst_n at the west end of the south edge, and the scan ports on
-the west edge (M4). The layout flow writes the pin order, counterclockwise from the south-west corner, as
-``hia.pins`` beside the floorplan database. The supply pins are the M9 straps (VDD and VSS).
+the west edge (M4). The pin order of all 893 signal pins, counterclockwise from the south-west corner, is committed
+as ``handoff/hia.pins`` with each pin's edge, layer and centre. The supply pins are the M9 straps (VDD and VSS),
+listed after the signal pins.
+
+Hand-off views
+--------------
+
+The views for chip integration are written from the routed DEF by OpenROAD with the kit's LEF and Liberty files.
+``make handoff-hia`` writes those of the frozen layout to ``build/handoff/hia/``, and ``make handoff-hia_eco``
+those of the kit-update ECO to ``build/handoff/hia_eco/``, under the same file names. ``make handoff`` builds
+both, and stops with a message when the ECO layout has not been built. SS is 0.63 V at 100 C, FF 0.77 V at 0 C.
+The figures in this section come from ``make handoff-hia`` on the frozen layout of run 11 where they name no
+other source.
+
+============== ================================================================= ================
+File           Content                                                           Corner, mode
+============== ================================================================= ================
+hia.gds        Routed layout, copied from the layout flow. The nine register     \-
+               file macros are empty cells and must be merged from their own
+               layout.
+hia.v          Routed netlist without fill and tap cells                         \-
+hia.lef        Abstract of the block, committed as ``handoff/hia.lef``            \-
+hia.pins       Pin order, committed as ``handoff/hia.pins``                       \-
+hia_SS.lib     Timing model of the block                                         SS, func
+hia_FF.lib     Timing model of the block                                         FF, func
+hia_SS.spef    Extracted parasitics of the routed netlist                        SS
+hia_FF.spef    Extracted parasitics of the routed netlist                        FF
+hia_func.sdc   Constraints of the functional mode, as written by the timer       func
+hia_shift.sdc  Constraints of scan shift, as written by the timer                shift
+hia_clock.txt  Mean clock arrival at the registers                               SS and FF, func
+============== ================================================================= ================
+
+The top places the block from the abstract. Its outline is 223.02 x 111.51 um, and every layer that the block
+uses (M1 to M9 and the Vt layers) is blocked over the whole outline, so no wire of the top crosses the block.
+Timing at the top takes the Liberty models, SS for setup and FF for hold. Their arcs start at the block's pins
+with no driver, so the top's own drivers and slews apply. Flat timing of the top takes the netlist with the SPEF
+of the same corner and one of the two SDCs for the mode. The kit has one set of extraction rules, so the two
+SPEF files hold the same parasitics. Both models are written for the functional mode only, and scan shift is
+timed flat.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The fabric and the switch balance their registers against the mean arrival of clk at the block's registers. The
+mean is taken over every rising-edge register of the clock (memories and clock gates left out), midway between
+early and late arrival, in the functional mode with extracted parasitics. Behind the constraints' port driver
+(BUFx4_ASAP7_75t_R) it is the arrival from which the port budgets count. From the pin with an ideal edge it is
+the tree's own delay, as in the Liberty models, which are written without a driver.
+
+======= ========= ============= ============= ============= =============
+Clock   Design    SS, driver    SS, pin       FF, driver    FF, pin
+======= ========= ============= ============= ============= =============
+clk     hia       194.9 ps      184.4 ps      125.7 ps      120.8 ps
+clk     hia_eco   (ECO views)   (ECO views)   (ECO views)   (ECO views)
+pclk    hia       50.6 ps       37.8 ps       31.2 ps       25.4 ps
+pclk    hia_eco   (ECO views)   (ECO views)   (ECO views)   (ECO views)
+======= ========= ============= ============= ============= =============
+
+The frozen figures are those of ``hia_clock.txt``, over 18,878 clk and 97 pclk registers. The ECO's rows are
+filled from ``make handoff-hia_eco`` once the ECO is signed off.
+
+Budgets, resets and test ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets are those of the specification, section Timing budgets, at a 943 ps clk and a 5 ns pclk, with
+a minimum delay of 0 on every port. In the hand-off SDCs each budget names as its reference one register clock
+pin of its clock, the register whose arrival lies nearest the mean at both corners. The SDC of the functional
+mode bounds rst_n and presetn with a maximum delay of one period of their domain and no hold check, holds
+``test_mode``, ``scan_en`` and ``scan_in[16:0]`` at 0 and leaves ``scan_out[16:0]`` untimed. The SDC of scan
+shift runs both clocks at 10 ns, holds ``test_mode`` and ``scan_en`` at 1 and both resets released, and gives
+each scan port a budget of 2 ns. Note that OpenSTA passes no clock through a clock gate whose scan enable is held
+at 1, so in that mode it reports 7,000 scan inputs of registers and four scan outputs as unconstrained, as it
+does with the committed constraints. The sign-off times those paths.
+
+Supplies and IR drop
+~~~~~~~~~~~~~~~~~~~~
+
+The supply pins are the block's M9 straps: 20 for VDD and 21 for VSS, each 1.6 um wide and running north to
+south the height of the core, at a 10.8 um pitch for each net, with VSS and VDD alternating 3.2 um apart. The M8
+straps below them run east to west with the same width and pitch. The top connects its grid to the M9 straps. The
+block's share of the static IR drop is 3% of the supply on each rail, counted from the M9 straps. The sign-off's
+ir check of run 11 measured 1.79% (12.5 mV) on VDD and 1.11% (7.7 mV) on VSS at TT with the workload's 108.1 mW,
+both at the ring manager's memory. Both figures are estimates, because the memories have only a typical Liberty
+view and are counted at 3 mW each.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The committed constraints take each port budget's reference pin and value from a helper file of the sign-off
+command, which chip integration does not have. The hand-off SDCs are therefore written by the timer itself. Each
+is read after the clock tree is declared built, with the routed layout and both corners' parasitics loaded, so
+the clocks are propagated and every reference pin and value is resolved, and is then written out by
+``write_sdc``. The written file sources nothing and carries none of the committed comments, whose reasons stay in
+the committed constraints. ``make handoff-hia`` reads each written SDC again in a plain sta session on the routed
+netlist, with sourcing refused, and fails unless it sources no file, reads without a warning and gives the same
+``check_setup`` report as the committed constraints on the layout. ``make handoff-selftest`` shows the check
+failing on the committed constraints and on a reference pin that is not in the netlist. The Liberty models are
+written from the functional SDC with every ``set_driving_cell`` line removed, because the timer would otherwise
+count the driver into every arc. Each corner's model is written in a session of its own, because with both
+corners loaded the fast model takes the slow clock-to-output.
+
+Frozen and ECO views
+~~~~~~~~~~~~~~~~~~~~
+
+The ECO is the kit update on the frozen layout. Its banned cells (buffers and inverters below x2 drive and
+inverting AND-OR and OR-AND cells of more than four inputs) are replaced, repair cells may be added, and its
+extraction rules raise wire capacitance by 12% on M2 to M7. Its outline, pins, pin order and macros are those of
+the frozen layout. The abstract and the pin order are therefore one committed file each, and both ``make
+handoff-hia`` and ``make handoff-hia_eco`` fail if their own build differs from it in any byte. The netlist,
+parasitics, models, SDCs and clock figures are the ECO's own.
 
 Software
 --------

@@ -356,3 +356,27 @@ Check                                What it measures                           
 The targets of the bad cases are ``check-clock-selftest``, ``slvt-final-selftest`` and
 ``check-floorplan-selftest``. CI runs the floorplan check and its case on every landing; the others need the
 routed layout and run under ``make signoff``.
+
+The kit update and the ECO have checks of their own, which ``make signoff`` runs after the ECO's sign-off.
+
+==================================== ================================================ =============================
+Check                                What it measures                                 Bad input that must fail
+==================================== ================================================ =============================
+``check-kit``                        the generated kit update against the installed   ``kit_rules_m8``,
+                                     kit: capacitance 1.12 times on M2 to M7 only,    ``kit_setrc_m4``,
+                                     resistance unchanged, the banned list complete   ``kit_banned_short``
+``check-eco-banned``                 no banned master in the ECO's netlist and DEF    the frozen netlist; the
+                                                                                  netlist with one ``INVx1``
+                                                                                  left
+``check-eco-unmoved``                at least 90% of the legal logic cells unmoved    every other row shifted a
+                                     (specification, section Unmoved cells), and the  site; every ``SDFHx1``
+                                     share with fill and taps                         resized
+``check-eco-macros``                 every memory at its frozen place, orientation    a memory moved, mirrored, or
+                                     and FIXED status                                 no longer FIXED
+==================================== ================================================ =============================
+
+The scan shift (``scan-sim-eco``), the four-state reset run (``four-state-eco``, on the routed netlist with the
+kit's cell models), the clock check with the updated extraction rules (``check-clock-eco``), the SLVT share
+(``slvt-eco``) and the floorplan check (``check-floorplan-eco``) run on the ECO as well. The floorplan check on the
+routed ECO prints starting utilization and the stitched chains as skipped, because both belong to global
+placement. The ECO's chains are checked by the scan shift through its routed netlist.

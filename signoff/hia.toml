@@ -99,3 +99,12 @@ reason = "every AXI request has size 16 bytes, INCR bursts, normal access, no lo
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "axi_bresp[0]", "axi_rresp[0]"]
 reason = "registers are word aligned; OKAY and EXOKAY are both success, and SLVERR and DECERR both failure, so the low response bit is not needed"
+
+# hand-off views committed beside their generator, proved equal to this build's
+[[rebuilt]]
+committed = "handoff/hia.lef"
+built = "$build/handoff/hia/hia.lef"
+
+[[rebuilt]]
+committed = "handoff/hia.pins"
+built = "$build/handoff/hia/hia.pins"
