@@ -20,6 +20,8 @@ No. Run                               Stage reached  WNS (ps) TNS (ps)  Hold(ps)
 11  whole sign-off of run 10          sign-off       +65.6    0         +7.5     0        0      11,773     008
 12  drc, second draw of windows       sign-off, drc  \-       \-        \-       \-       0      \-         008
 13  frozen layout on the updated kit  sign-off, part +60.0    0         +9.6     \-       \-     \-         009
+14  clean make signoff, outline goal  sign-off       +65.6    0         +7.5     0        0      11,773     010
+15  ECO, first build                  sign-off       +56.2    0         +9.2     0        0      11,971     011
 === ================================= ============== ======== ========= ======== ======== ====== ========== ==============
 
 Run 10's slack figures are the flow's own report after routing. Sign-off passed electrical and slack on that

@@ -11,6 +11,8 @@ jobs=${SIGNOFF_JOBS:-8}
 # SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv (not in CI, which can't record)
 record=()
 [ -n "${SIGNOFF_RECORD:-}" ] && record=(--record)
+# SIGNOFF_RELEASE=1 applies the release bars in both whole runs, so that nothing may be open
+[ -n "${SIGNOFF_RELEASE:-}" ] && record+=(--release)
 
 passed=0
 failed=0
@@ -42,7 +44,7 @@ signoff_ok() {
 mkdir -p build/signoff_logs
 
 # the frozen design
-step "hand-off views of hia" make handoff-hia
+step "hand-off views of hia" make -j 4 handoff-hia
 log=build/signoff_logs/signoff.log
 step "whole sign-off of hia, both modes" signoff_ok signoff run signoff/hia.toml -j "$jobs" "${record[@]}" --out build/signoff_whole
 step "scan shift through every chain" make scan-sim
@@ -61,7 +63,7 @@ step "kit update" make kit
 step "kit update against the installed kit" make check-kit
 step "kit check on damaged updates" make check-kit-selftest
 step "ECO to GDS" make eco
-step "hand-off views of hia_eco" make handoff-hia_eco
+step "hand-off views of hia_eco" make -j 4 handoff-hia_eco
 log=build/signoff_logs/signoff_eco.log
 step "whole sign-off of hia_eco, both modes" signoff_ok signoff run signoff/hia_eco.toml -j "$jobs" "${record[@]}" --out build/signoff_eco
 step "no banned instance in the ECO" make check-eco-banned
