@@ -93,13 +93,14 @@ the tree's own delay, as in the Liberty models, which are written without a driv
 Clock   Design    SS, driver    SS, pin       FF, driver    FF, pin
 ======= ========= ============= ============= ============= =============
 clk     hia       194.9 ps      184.4 ps      125.7 ps      120.8 ps
-clk     hia_eco   (ECO views)   (ECO views)   (ECO views)   (ECO views)
+clk     hia_eco   201.0 ps      190.2 ps      129.3 ps      124.4 ps
 pclk    hia       50.6 ps       37.8 ps       31.2 ps       25.4 ps
-pclk    hia_eco   (ECO views)   (ECO views)   (ECO views)   (ECO views)
+pclk    hia_eco   51.3 ps       38.2 ps       31.5 ps       25.6 ps
 ======= ========= ============= ============= ============= =============
 
-The frozen figures are those of ``hia_clock.txt``, over 18,878 clk and 97 pclk registers. The ECO's rows are
-filled from ``make handoff-hia_eco`` once the ECO is signed off.
+The figures are those of ``hia_clock.txt``, over 18,878 clk and 97 pclk registers, from ``make handoff-hia`` on
+the layout of run 11 and ``make handoff-hia_eco`` on the ECO of run 15. The ECO's clock arrives about 6 ps later
+at SS and 4 ps later at FF, from the kit update's wire capacitance on an unchanged tree.
 
 Budgets, resets and test ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -327,7 +327,8 @@ estimate was about 7,700 um2 of cells and 2,350 um2 of memories, so a core of ab
 scan netlist of the frozen RTL (section RTL freeze) measures 10,835.0 um2 of cells and 2,349.3 um2 of memories,
 which at 54% need 24,415 um2. The outline is fixed from that figure in the floorplan script: a core of 409 rows,
 220.86 x 110.43 um (24,390 um2, 54.1% at the floorplan), and a die of 223.02 x 111.51 um with margins of 1.08 um
-at the sides and 0.54 um at top and bottom.
+at the sides and 0.54 um at top and bottom. This die, 24,869 um2, is the specification's outline: its limits
+hold the die area between 24,860 and 24,870 um2 as a goal of every sign-off run.
 
 The memories stand in two rows of four 128x64 columns in the east half, the transmit buffer and prefetcher pairs
 in the upper row facing west and the four staging memories in the lower row, with the ring manager's memory west
@@ -511,6 +512,12 @@ The ECO's own targets are three checks that ``make signoff`` runs, each with bad
 90% of the legal instances unmoved) and ``make check-eco-macros`` (every memory at its frozen place, orientation
 and FIXED status). The sign-off's own comparison with the frozen layout (``[frozen]`` in the ECO's
 configuration) keeps outline, pins, pin order, ports, logic and clock tree.
+
+The first build (run 15) replaced the 11,456 ``INVx1`` by ``INVx2`` of the same Vt, 6,117 of which legalization
+shifted by a site or more, resized 177 cells and added 358 hold buffers, and routed the 23,178 nets with changed
+pins again without a violation. On the updated kit it reads +56.2 ps of setup at SS and +9.2 ps of hold at FF,
+and 99.6% of the 56,777 legal logic cells are unmoved (88.4% of all legal instances with fill and taps). The
+wire capacitance that the sign-off extracts at SS is 1.124 times the frozen layout's.
 
 Unmoved cells
 ~~~~~~~~~~~~~
