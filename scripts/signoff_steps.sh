@@ -45,6 +45,7 @@ mkdir -p build/signoff_logs
 
 # the frozen design
 step "hand-off views of hia" make -j 4 handoff-hia
+step "hand-off checks on bad inputs" make handoff-selftest
 log=build/signoff_logs/signoff.log
 step "whole sign-off of hia, both modes" signoff_ok signoff run signoff/hia.toml -j "$jobs" "${record[@]}" --out build/signoff_whole
 step "scan shift through every chain" make scan-sim
