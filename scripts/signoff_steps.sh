@@ -8,11 +8,17 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 export QT_QPA_PLATFORM=offscreen
 jobs=${SIGNOFF_JOBS:-8}
-# SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv (not in CI, which can't record)
+# SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv (not in CI, which can't record).
+# SIGNOFF_RELEASE=1 applies the release bars in both whole runs: nothing may be open, and the figures
+# are compared with the committed runs/signoff.csv. The sign-off command takes the two in separate
+# runs, so a release is a recorded run, a commit of runs/signoff.csv, then a release run.
 record=()
+if [ -n "${SIGNOFF_RECORD:-}" ] && [ -n "${SIGNOFF_RELEASE:-}" ]; then
+    echo "signoff_steps: SIGNOFF_RECORD and SIGNOFF_RELEASE go in separate runs; commit runs/signoff.csv between them" >&2
+    exit 2
+fi
 [ -n "${SIGNOFF_RECORD:-}" ] && record=(--record)
-# SIGNOFF_RELEASE=1 applies the release bars in both whole runs, so that nothing may be open
-[ -n "${SIGNOFF_RELEASE:-}" ] && record+=(--release)
+[ -n "${SIGNOFF_RELEASE:-}" ] && record=(--release)
 
 passed=0
 failed=0
@@ -34,11 +40,12 @@ step() {
 }
 
 signoff_ok() {
-    # exit 0 covers PASS, OPEN and PARTIAL; only SIGNOFF PASS is signed off
+    # a whole run passes this step only with SIGNOFF PASS: exit 0 also covers OPEN (pending rows),
+    # which is not signed off
     "$@" | tee "$log"
     local status=${PIPESTATUS[0]}
     [ "$status" -eq 0 ] || return 1
-    tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+    tail -n 1 "$log" | grep -Eq '^SIGNOFF PASS'
 }
 
 mkdir -p build/signoff_logs
