@@ -46,7 +46,7 @@ step "kit update" make kit
 step "kit update against the installed kit" make check-kit
 step "kit check on damaged updates" make check-kit-selftest
 log=build/ci/early_eco.log
-step "early sign-off of the ECO configuration" signoff_ok make pnr-early-eco
+step "early sign-off of the ECO configuration" signoff_ok make --no-print-directory pnr-early-eco
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
