@@ -23,5 +23,5 @@ bad case) passed as in run 11.
 
 The clone stood outside the folder that holds the locked limits, so the lock check found nothing to compare and
 reported N/A. The lock check passes on the working checkout (``signoff run --only lock``), and CI runs it on
-every landing. The release run (run 16) is made from a clone placed beside the working checkout, so that its lock
-check compares.
+every landing. The later recorded and release runs were made from a clone placed beside the working checkout, so
+that their lock check compares (runs 17 and 18).

@@ -22,7 +22,11 @@ No. Run                               Stage reached  WNS (ps) TNS (ps)  Hold(ps)
 13  frozen layout on the updated kit  sign-off, part +60.0    0         +9.6     \-       \-     \-         009
 14  clean make signoff, outline goal  sign-off       +65.6    0         +7.5     0        0      11,773     010
 15  ECO, first build                  sign-off       +56.2    0         +9.2     0        0      11,971     011
+16  record and release in one run    refused        \-       \-        \-       \-       \-     \-         012
+17  both levels, recorded            sign-off       +65.6    0         +7.5     0        0      11,773     012
 === ================================= ============== ======== ========= ======== ======== ====== ========== ==============
+
+Run 17's row gives the figures of ``hia``; those of ``hia_eco`` in the same run equal run 15's.
 
 Run 10's slack figures are the flow's own report after routing. Sign-off passed electrical and slack on that
 layout, and the run was stopped during its clocks check, before it printed figures, to start run 11, the whole

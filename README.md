@@ -89,6 +89,11 @@ and the `signoff` command, which is the project's sign-off. rumur is needed only
 | `make signoff` | Both levels from a clean checkout: the frozen layout, its hand-off views and whole sign-off (`signoff run signoff/hia.toml`), its own checks, then the kit update, the ECO, its views, its whole sign-off (`signoff/hia_eco.toml`) and its checks |
 | `make model` | The two protocol models |
 
+`SIGNOFF_RECORD=1 make signoff` also writes both levels' figures to `runs/signoff.csv`. A release is such a run
+from a clean checkout, a commit of that file, and then `SIGNOFF_RELEASE=1 make signoff` at that commit, which
+applies the release bars and compares every figure with the record; the sign-off command takes the two in
+separate runs.
+
 `build/` is where every result goes. Stages are redone when the content of their inputs changes.
 
 ## Documents
