@@ -9,7 +9,6 @@ project's own checks ran in one command.
 .. code-block:: text
 
    PASS  goals        4 of 4 items passed, 0 s
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   record       19 figures were written to runs/signoff.csv, not compared
    figures: ... die_area_um2=24869 core_area_um2=24390 cell_area_um2=11773 ... setup_slack_ns=0.065565 hold_slack_ns=0.00746
    SIGNOFF PASS hia: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
