@@ -181,8 +181,13 @@ SOF_PDF code, so a frame of one packet carries only EOF_PDF.
 
 Among the enabled transmit rings that hold a posted descriptor and at least one credit, the block picks round
 robin. Packets of one ring leave in order. Packets of different rings may interleave, and a frame may be
-suspended for lack of credit and resumed when credit returns. After the last packet of a frame has been read
-and sent, the descriptor is written back with DONE, EOF and COUNT = Length.
+suspended for lack of credit and resumed when credit returns.
+The pick is made per frame. A picked ring keeps its turn, also while it waits for room in the transmit buffer,
+until the read of its frame's last packet is issued, a frame read fails, its credit count reaches zero or it
+stops. While a ring has credit, the packets of a frame therefore leave back to back, and packets of other rings
+come only between its frames.
+After the last packet of a frame has been read and sent, the descriptor is written back with DONE, EOF and
+COUNT = Length.
 
 Receive
 ~~~~~~~
@@ -233,6 +238,9 @@ started for it. Transfers already issued complete. On transmit, a packet whose f
 still sent. On receive, the ring no longer matches arriving packets from the next header on; a packet that it
 holds or is receiving is discarded when it ends, and its credit is returned under the HopID it arrived with.
 Prefetched descriptors are dropped, and no descriptor is written back for the unfinished frame or buffer.
+A descriptor that is still on its way into the ring at the disable, from memory or from the ring's prefetched
+descriptors, is dropped when it arrives, and its buffer is neither read nor written. After the next enable the
+ring starts at descriptor 0 with what software posted after that enable.
 STATUS.IDLE rises when the ring is disabled and nothing of it is in flight. A ring can be enabled again only
 when IDLE is set.
 
@@ -248,8 +256,11 @@ Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain: every ring is disabled and idle, every register of the ``clk`` domain
-returns to its reset value, no AXI request or switch packet is issued and ``sw_rx_ready`` is low. While the
-``clk`` domain is in reset, every APB access completes with PSLVERR and no effect. An access in flight when
+returns to its reset value, no AXI request or switch packet is issued and ``sw_rx_ready`` is low.
+Descriptors fetched before the reset, including read data accepted in the cycle the reset is asserted, are
+dropped, and each ring fetches its descriptors again from index 0 once it is programmed and enabled.
+While the ``clk`` domain is in reset, every APB access completes with PSLVERR and no effect.
+An access in flight when
 ``rst_n`` is asserted completes with PSLVERR, except one whose acknowledge had already crossed to ``pclk`` (up to
 two ``pclk`` cycles before the assertion is seen there), which completes normally. In both cases the reset
 removes its effect. An access that begins within 8 ``pclk`` cycles after ``rst_n`` rises either
