@@ -77,7 +77,7 @@ def main():
     parser.add_argument("final", help="DEF after the ECO")
     parser.add_argument("banned", help="banned masters, one a line: MASTER FAMILY INPUTS DRIVE")
     parser.add_argument("--min-percent", type=float, default=90.0,
-                        help="least share of legal logic cells left unmoved (default 90)")
+                        help="least share left unmoved, of legal logic cells and of all legal instances (default 90)")
     arguments = parser.parse_args()
 
     try:
@@ -103,16 +103,22 @@ def main():
 
     logic = counts["logic"]
     every = counts["all"]
+    taps = counts["taps"]
     if not logic["legal"]:
-        verdict(False, "unmoved", f"{arguments.start} holds no legal logic cell")
+        verdict(False, "unmoved/logic", f"{arguments.start} holds no legal logic cell")
         return 1
-    passed = 100.0 * logic["unmoved"] >= arguments.min_percent * logic["legal"]
-    verdict(passed, "unmoved",
+    logic_passed = 100.0 * logic["unmoved"] >= arguments.min_percent * logic["legal"]
+    verdict(logic_passed, "unmoved/logic",
             f"{percent(logic['unmoved'], logic['legal'])} of {logic['legal']} legal logic cells unmoved "
-            f"in {arguments.final} (at least {arguments.min_percent:g}%), "
-            f"{percent(every['unmoved'], every['legal'])} of all {every['legal']} legal instances "
-            "with fill and taps")
-    return 0 if passed else 1
+            f"in {arguments.final} (at least {arguments.min_percent:g}%)")
+    every_passed = 100.0 * every["unmoved"] >= arguments.min_percent * every["legal"]
+    verdict(every_passed, "unmoved/all",
+            f"{percent(every['unmoved'], every['legal'])} of all {every['legal']} legal instances unmoved, "
+            f"fill and taps included (at least {arguments.min_percent:g}%)")
+    taps_passed = taps["legal"] > 0 and taps["unmoved"] == taps["legal"]
+    verdict(taps_passed, "unmoved/taps",
+            f"{taps['unmoved']} of {taps['legal']} tap cells unmoved (all of them)")
+    return 0 if logic_passed and every_passed and taps_passed else 1
 
 
 if __name__ == "__main__":

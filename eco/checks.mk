@@ -63,3 +63,45 @@ check-eco-unmoved-selftest:
 check-eco-macros-selftest:
 	$(call eco_control,python3 -B eco/check_macros.py $(START_DEF) $(START_DEF),eco_macros_frozen)
 	$(call eco_selftest,macros,$(START_DEF),python3 -B eco/check_macros.py $(START_DEF) $$bad)
+
+# The 1.0 ECO's layout, rebuilt from that release's scripts (make eco-release-1-0), put all fill in
+# again, so it must fail the share over all instances while its logic cells pass.
+ECO_RELEASE_1_0_DEF ?= $(BUILD)/eco_1_0/final.def
+.PHONY: check-eco-unmoved-release-1-0
+check-eco-unmoved-release-1-0:
+	@mkdir -p $(ECO_SELFTEST)
+	@log=$(ECO_SELFTEST)/eco_unmoved_release_1_0.log; \
+	if python3 -B eco/check_unmoved.py $(START_DEF) $(ECO_RELEASE_1_0_DEF) $(BANNED) > $$log 2>&1; then \
+		echo "eco_unmoved_release_1_0: the check passed the 1.0 layout"; cat $$log; exit 1; fi; \
+	grep -q "^FAIL unmoved/all " $$log && grep -q "^PASS unmoved/logic " $$log || \
+		{ echo "eco_unmoved_release_1_0: not the expected verdicts"; cat $$log; exit 1; }; \
+	grep -E "^(fill|all) |^(PASS|FAIL)" $$log; \
+	echo "eco_unmoved_release_1_0: fails as expected on unmoved/all"
+
+# hold slack at every memory input at FF in both modes, one session for the corner
+MEMORY_HOLD_LIMIT := 20
+MEMORY_HOLD_CHECK = PNR_SDC=$(PNR_SDC) CHECK_HOLD_LIMIT=$(MEMORY_HOLD_LIMIT) \
+	openroad -no_init -no_splash -threads 4 -exit scripts/check_memory_hold.tcl
+
+.PHONY: check-eco-memory-hold check-eco-memory-hold-selftest
+check-eco-memory-hold:
+	@mkdir -p $(dir $(ECO_DEF))logs
+	@log=$(dir $(ECO_DEF))logs/check_memory_hold.log; \
+	PNR_DIR=$(dir $(ECO_DEF)) CHECK_DEF=$(ECO_DEF) CHECK_RULES=$(BUILD)/kit/rcx_patterns.rules \
+		$(MEMORY_HOLD_CHECK) > $$log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)' $$log || { echo "FAIL no verdicts, log in $$log"; exit 1; }; \
+	exit $$status
+
+# The frozen layout, timed as signed off on the installed kit, holds less than the limit at the
+# memories, so it must fail in both modes. Its figures are those of hia.
+check-eco-memory-hold-selftest:
+	@mkdir -p $(ECO_SELFTEST)/memory_hold_frozen
+	@log=$(ECO_SELFTEST)/memory_hold_frozen.log; \
+	if PNR_DIR=$(ECO_SELFTEST)/memory_hold_frozen CHECK_DEF=$(START_DEF) $(MEMORY_HOLD_CHECK) > $$log 2>&1; then \
+		echo "memory_hold_frozen: the check passed the frozen layout"; exit 1; fi; \
+	grep -E '^(PASS|FAIL)' $$log; \
+	for item in timed/func timed/shift; do \
+		grep -q "^PASS $$item " $$log || { echo "memory_hold_frozen: no PASS for $$item"; exit 1; }; done; \
+	for item in hold/func hold/shift; do \
+		grep -q "^FAIL $$item " $$log || { echo "memory_hold_frozen: no FAIL for $$item"; exit 1; }; done; \
+	echo "memory_hold_frozen: fails as expected on hold/func hold/shift"

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 read_corner_libraries
-read_db [file join $results eco_3_route.odb]
+read_db [file join $results eco_4_hold.odb]
 set ::clock_tree_built 1
 read_mode_setup
 set block [ord::get_db_block]

@@ -54,7 +54,5 @@ if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
 note $summary "router violations: [drt::detailed_route_num_drvs]"
 note $summary "antenna violations: [check_antennas -report_file [file join $reports eco_antenna.rpt]]"
 
-filler_placement $filler_cells
-global_connect
 check_placement -verbose
 save_stage eco_3_route

@@ -78,10 +78,14 @@ step "no banned instance in the ECO" make check-eco-banned
 step "banned check on frozen netlists" make check-eco-banned-selftest
 step "legal cells unmoved by the ECO" make check-eco-unmoved
 step "unmoved check on moved layouts" make check-eco-unmoved-selftest
+step "the 1.0 ECO rebuilt from its commit" make eco-release-1-0
+step "unmoved check on the 1.0 ECO" make check-eco-unmoved-release-1-0
 step "macros at their frozen places" make check-eco-macros
 step "macro check on moved macros" make check-eco-macros-selftest
 step "ECO scan shift through every chain" make scan-sim-eco
 step "ECO four-state reset" make four-state-eco
+step "ECO hold at the memory inputs" make check-eco-memory-hold
+step "memory hold check on the frozen layout" make check-eco-memory-hold-selftest
 step "ECO clock insertion delay and skew" make check-clock-eco
 step "ECO SLVT share" make slvt-eco
 step "ECO floorplan" make check-floorplan-eco
