@@ -219,9 +219,11 @@ Transmit segmenter
 ~~~~~~~~~~~~~~~~~~
 
 The scheduler registers a one-hot pick among the transmit rings that are running and hold a descriptor and a
-credit, round robin. It keeps a ring until its frame ends or its credit runs out. The next stage reads the ring's
-descriptor state and credit. A packet's credit is taken when its first read is issued, so every buffered packet
-can be sent.
+credit, round robin. It keeps a ring until its frame ends or its credit runs out.
+While every slot of the transmit buffer is taken, the planner holds the ring's next packet and waits for a slot,
+so a full buffer does not end the ring's turn.
+The next stage reads the ring's descriptor state and credit. A packet's credit is taken when its first read is
+issued, so every buffered packet can be sent.
 
 Frame reads cover the frame's 16-byte beats in bursts that end at 256-byte address boundaries, all with one ARID
 so that data return in order. The read data pass the fill-side aligner, which shifts in two registered stages of
@@ -397,6 +399,9 @@ the sign-off configuration. The outline was fixed from the scan netlist of this 
 From the freeze on, an RTL change needs a reason from a sign-off report, a design review finding or a failing
 test, named in its commit, and the coverage check runs in every landing's checks.
 
+The tests added for release 1.1 (Bluestem-HIA verification, section Mutants) pass on the frozen RTL, so
+release 1.1 carries no RTL change.
+
 Kit update
 ----------
 
@@ -482,6 +487,11 @@ xp67 drive and are banned, and the frozen flow had kept them out too, because it
 ``*xp*`` cell. Hold is repaired with ``BUFx2`` and larger buffers of the three Vts, as in the frozen flow, with a
 margin of 12 ps at FF on global-route estimates.
 
+The memories have a typical view only. The derate covers their delays, but their hold times at FF are the
+typical values, so every memory input must have at least 20 ps of hold slack at FF in both modes after the ECO.
+The frozen design keeps its signed-off figures (worst +7.5 ps at ``waddr_in[4]`` of
+``u_rx_path/u_stage_b0_lo``, 90 of the 744 timed memory inputs under 20 ps).
+
 The tree keeps its limits of 350 ps insertion delay and 80 ps skew on the updated kit, so the ECO leaves the
 clock tree as it is.
 
@@ -496,21 +506,31 @@ are, and no RTL or test change is needed.
 =========== ===================================================================================================
 Stage       Work
 =========== ===================================================================================================
-swap        Reads the frozen database with the updated layer RC, takes out the fill, replaces every banned
-            instance as section Kit update gives, and legalizes only the replaced cells while every other
-            cell is locked
+swap        Reads the frozen database with the updated layer RC, lifts the fill so that legalization sees the
+            free sites, replaces every banned instance as section Kit update gives, and legalizes only the
+            replaced cells while every other cell is locked
 repair      Global routes every net, then repairs slew, capacitance, setup and hold with the banned masters
-            added to the dont-use list, and legalizes only new and resized cells around locked neighbours
-route       Takes the wires off every net with a new, resized or moved pin, routes globally, routes those nets
-            in detail, and puts the fill back
+            added to the dont-use list, and legalizes only new and resized cells around locked neighbours.
+            The clock tree is locked through the repair, whose own legalization of new buffers may
+            otherwise shift a tree buffer by a site. Memory inputs are repaired to 34 ps of hold on global-route estimates (20 ps and an allowance of
+            14 ps), set as extra hold uncertainty on the memories' clock pins in this session only
+route       Takes the wires off every net with a new, resized or moved pin, routes globally and routes those
+            nets in detail
+hold        Extracts the routed layout with the updated rules and puts one ``BUFx2_ASAP7_75t_R`` in front of
+            each memory input still under 24 ps of hold, then places and routes those buffers. It then puts
+            every frozen fill cell back at its place where no cell of the ECO covers any of its sites, and
+            fills only the gaps that are left
 finish      Writes the final DEF and netlist, extracts with the updated rules and reports timing by corner
 gds         Streams the GDS as for the frozen design
 =========== ===================================================================================================
 
-The ECO's own targets are three checks that ``make signoff`` runs, each with bad cases that must fail:
-``make check-eco-banned`` (no banned instance in the final netlist or DEF), ``make check-eco-unmoved`` (at least
-90% of the legal instances unmoved) and ``make check-eco-macros`` (every memory at its frozen place, orientation
-and FIXED status). The sign-off's own comparison with the frozen layout (``[frozen]`` in the ECO's
+The ECO's own targets are four checks that ``make signoff`` runs, each with bad cases that must fail:
+``make check-eco-banned`` (no banned instance in the final netlist or DEF), ``make check-eco-unmoved`` (section
+Unmoved cells), ``make check-eco-macros`` (every memory at its frozen place, orientation and FIXED status) and
+``make check-eco-memory-hold`` (at least 20 ps of hold at every timed memory input at FF in both modes, timed in
+a session with only the FF corner loaded, with parasitics extracted by the updated rules). A memory input
+without a hold check must be driven by a tie cell. The hold check's bad case is the frozen layout, which must
+fail in both modes. The sign-off's own comparison with the frozen layout (``[frozen]`` in the ECO's
 configuration) keeps outline, pins, pin order, ports, logic and clock tree.
 
 The first build (run 15) replaced the 11,456 ``INVx1`` by ``INVx2`` of the same Vt, 6,117 of which legalization
@@ -518,6 +538,13 @@ shifted by a site or more, resized 177 cells and added 358 hold buffers, and rou
 pins again without a violation. On the updated kit it reads +56.2 ps of setup at SS and +9.2 ps of hold at FF,
 and 99.6% of the 56,777 legal logic cells are unmoved (88.4% of all legal instances with fill and taps). The
 wire capacitance that the sign-off extracts at SS is 1.124 times the frozen layout's.
+
+Release 1.0 took out all 329,264 fill cells and filled again after routing, so 45,092 of them did not come back
+with the same master and place. Release 1.1 keeps the frozen fill (run 19 in the runs table). The repair added
+1,243 hold buffers and resized 195 cells, the hold stage added three buffers at the inputs
+``waddr_in[4]`` of ``u_stage_b0_hi``, ``u_stage_b1_hi`` and ``u_stage_b1_lo``, and 311,904 frozen fill cells
+went back to their places (94.7%), while 17,360 were under ECO cells and 10,993 new fill cells closed the gaps.
+The worst memory input reads +26.9 ps of hold at FF in both modes, against +9.2 ps in 1.0.
 
 Unmoved cells
 ~~~~~~~~~~~~~
@@ -533,9 +560,9 @@ counts as moved even where its origin is kept, and so does a cell shifted to mak
 neighbour. The share is the number of unmoved legal logic cells over the number of legal logic cells in the
 start layout. Instances that the ECO adds, such as repair buffers, do not enter the share.
 
-A second share is reported without a target. It takes every instance, with fill, tap cells and macros. Fill
-is matched by master, location and orientation instead of by name, because it is removed and inserted again
-under new names, and it is therefore counted only as unmoved, removed or added. The check reports the
+A second share takes every legal instance, with fill, tap cells and macros, and must also be at least 90%. Fill
+is matched by master, location and orientation instead of by name, because new fill has new names, and it is
+therefore counted only as unmoved, removed or added. Every tap cell must be unmoved. The check reports the
 following counts for each class and for the whole layout.
 
 =========  ====================================================================================

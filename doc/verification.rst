@@ -104,7 +104,9 @@ bytes at any byte address. The scoreboard then predicts the following.
 Item                        Prediction and check
 =========================== ==================================================================================
 Transmit packets            For each ring, the packets of its frames in ring order. Length, PDF (SOF or EOF),
-                            HopID, HEC and every payload byte are compared. Rings may interleave in any order.
+                            HopID, HEC and every payload byte are compared. Rings may interleave in any order,
+                            except where a run keeps its rings on ample credit. There no packet of another ring
+                            may come between the packets of one frame.
 Transmit credits            Packets sent on a HopID never exceed the credits granted to it, and STATUS.CREDIT
                             equals granted minus used when traffic stops.
 Frame reads                 Every read lies inside a posted frame of a ring that is not idle. Its data have
@@ -163,6 +165,8 @@ resets         ``presetn`` alone in mid-traffic after an odd and an even number 
                while ``rst_n`` is high, and resets of a single rising edge come just after an overrun
                header, on each of the eight cycles before a drained packet's credit would leave, and in
                the middle of traffic on every ring. No credit, count or transfer may follow such a reset.
+               A reset edge on each beat of a descriptor fetch and on the cycle after it, each followed by
+               new descriptors and traffic on that transmit ring, its neighbour and receive rings 0 and 1.
 registers      Reset values, field masks of every register of every ring with every SIZE from 0 to 14, byte
                strobes, ignored address bits, unlisted addresses, and every write rule: BASE_LO, BASE_HI and
                HOP of an enabled ring, SIZE 15, ENABLE on a ring that is not IDLE, a duplicate HOPID in one
@@ -179,13 +183,18 @@ interrupts     Descriptor flag on a wire shared by a transmit and a receive ring
                moderation with TIMEOUT 3 and 4 on every ring at once.
 credits        Transmit ring without credit, then one credit at a time, credit count at 255, dropped credits,
                unmatched HopIDs, overrun of occupied staging, HopID change only on a disabled ring, a
-               duplicate HopID refused (D8).
+               duplicate HopID refused (D8). Three rings with 40 credits each and two frames of 10 to 15
+               packets, while the switch is ready one cycle in five, so that the transmit buffer stays full.
+               Every frame must leave back to back.
 starve         A receive ring without descriptors and a ring whose packet outlasts its only buffer, beside
                rings at full rate (D3, b).
 disable        Transmit ring disabled in the middle of a frame and while a frame waits for credit, receive
                ring disabled in the middle of a frame, receive ring disabled with a staged packet and given
                a new HopID, each enabled again and run (c). Every transmit ring disabled while the switch
                holds the last beat of its packet at the port, where IDLE must stay low until the beat leaves.
+               Receive ring 2 disabled just after posting one descriptor, with the fetch latency swept from 20
+               to 44 cycles so that the disable meets the descriptor's hand-over from the queue. After each
+               enable HEAD must read 0, and the next frame must fill the newly posted descriptor 0.
 prefetch       AXI read latency of 100 to 300 cycles with TAIL written one descriptor at a time (D4), rings
                based 64 and 128 bytes below a 4 KB boundary (D6), rings of four descriptors kept full, and
                descriptors 2 and 3 posted after stale values sat in memory (a).
@@ -221,10 +230,56 @@ Not covered
 * Counter saturation at 0xFFFF, which takes 65,535 events.
 * Duration of the APB wait states. Only the outcome of each access is checked.
 * ``RINGS`` below 16 is supported by reading CONFIG, but only the default was simulated.
-* Faults that the ports cannot show. A transmit planner that gives up its turn while it waits for a slot
-  only delays packets, by well under a cycle per packet, which the throughput figures do not resolve. A
-  descriptor loaded into the buffer state of a stopped receive ring, or a descriptor queue entry written in
-  the cycle after a reset, is always written again before it is used.
+* Faults that the ports cannot show: a descriptor loaded into the buffer state of a stopped receive ring,
+  and a descriptor queue entry written during a reset or in the cycle after a single-edge reset. Both are
+  written again before they are used. The section Mutants gives the argument.
+
+Mutants
+-------
+
+The mutation check of the sign-off injects faults into the RTL and runs this testbench on each. The table
+lists the three faults that the runs left alive up to release 1.0, with the run that now reaches each. The
+sign-off's own result for each is that of run 20 in the runs table. Every case was reproduced on a copy of the RTL with exactly that
+fault, and a copy of the unmodified RTL with a display on the fault's condition shows how often a run reaches
+the case.
+
+====== =================================================== ============ ======================================
+Mutant Fault                                               Run          Result
+====== =================================================== ============ ======================================
+101    ``hia_tx_plan.v`` line 232: ``run_sel &             credits      caught: ``transmit ring 9 frame 0
+       credit_sel`` stuck at 0 in ``commit_stop``, so a                 packet 0 sent inside an open frame of
+       planner that waits for a transmit slot gives up                  transmit ring 7, which had credit``
+       its ring                                                         (cycle 7247)
+15     ``hia_rx_desc.v`` line 133: ``run[g]`` stuck at 1   disable      alive, case reached 4 times
+       in the clock-gate enable of receive ring 2's
+       buffer state
+107    ``hia_prefetch.v`` line 280: ``rst`` stuck at 0 in  resets       alive, case reached 4 times
+       the reset of ``write_q``, the write enable of the
+       descriptor queue memories
+====== =================================================== ============ ======================================
+
+Mutant 101 lets a ring that waits in the planner for a free slot lose its turn, and the next pick takes
+another ring, whose packet then leaves inside the open frame. The rule that a ring keeps its turn through a
+full transmit buffer is given in the interface, section Transmit. The credits run fails on it at every seed
+tried (1 to 6), and the unmodified RTL passes.
+
+Mutant 15 loads the buffer state of receive ring 2 from a descriptor that arrives after the ring stopped.
+The ring does not take the descriptor, because the flag that marks a held descriptor is set only by an
+arrival while the ring runs. The buffer state is read only while that flag is set, and the next arrival that
+sets it loads every field again. The only difference is one extra enable of the clock gate, which no
+port shows. The specification states no enable condition for that gate, so the fault costs one clock edge of
+the ring's buffer state for each late descriptor and changes no output, cycle count or order. The disable run reaches the case in 4 of its 25 steps and checks the stated behaviour there: the
+late descriptor's buffer is never written, and the next enable starts at descriptor 0.
+
+Mutant 107 lets the descriptor queue memories be written in the second and third cycles of a reset, or in
+the first cycle after a reset of a single edge in scan mode, with the data of the fetch that the reset cut.
+The memories have no reset value. After a reset every ring's count of fetched descriptors is 0, and a queue
+entry is shown to a data path only after a fetch of the enabled ring has written it, which is many cycles
+later. The resets run reaches the case on 4 of its 5 reset edges (the edge on the first beat has no beat
+before it) and checks that new descriptors on that ring and its neighbour are used as posted.
+
+Neither fault can be caught at the ports. A check on the clock-gate enable or on the memories' write enable
+would have to look inside ``dut``, which this testbench does not do.
 
 Scan and reset checks
 ---------------------
