@@ -93,14 +93,32 @@ the tree's own delay, as in the Liberty models, which are written without a driv
 Clock   Design    SS, driver    SS, pin       FF, driver    FF, pin
 ======= ========= ============= ============= ============= =============
 clk     hia       194.9 ps      184.4 ps      125.7 ps      120.8 ps
-clk     hia_eco   201.0 ps      190.2 ps      129.3 ps      124.4 ps
+clk     hia_eco   201.0 ps      190.3 ps      129.4 ps      124.4 ps
 pclk    hia       50.6 ps       37.8 ps       31.2 ps       25.4 ps
-pclk    hia_eco   51.3 ps       38.2 ps       31.5 ps       25.6 ps
+pclk    hia_eco   51.5 ps       38.3 ps       31.6 ps       25.7 ps
 ======= ========= ============= ============= ============= =============
 
 The figures are those of ``hia_clock.txt``, over 18,878 clk and 97 pclk registers, from ``make handoff-hia`` on
-the layout of run 11 and ``make handoff-hia_eco`` on the ECO of run 15. The ECO's clock arrives about 6 ps later
+the layout of run 11 and ``make handoff-hia_eco`` on the ECO of run 20. The ECO's clock arrives about 6 ps later
 at SS and 4 ps later at FF, from the kit update's wire capacitance on an unchanged tree.
+
+Hold at the memories
+~~~~~~~~~~~~~~~~~~~~
+
+The memories have a typical view only, so their hold times at FF are typical values. The ECO gives every memory
+input at least 20 ps of hold slack at FF in both modes. The frozen design keeps its signed-off layout. The table
+gives ``make check-eco-memory-hold`` on the ECO and its bad case on the frozen layout, each at FF with only that
+corner loaded. Of the 1,256 memory inputs, 744 are timed and 512 write-mask inputs are tied to a constant.
+
+========= ===================== =============== ==================================================
+Design    Worst hold, FF        Under 20 ps     Worst input
+========= ===================== =============== ==================================================
+hia       +7.5 ps, both modes   90 of 744       ``waddr_in[4]`` of ``u_rx_path/u_stage_b0_lo``
+hia_eco   +26.9 ps, both modes  0 of 744        ``waddr_in[5]`` of ``u_rx_path/u_stage_b0_lo``
+========= ===================== =============== ==================================================
+
+The figures are those of run 19 in the runs table. Integration should keep the memories' hold margin of ``hia``
+in view where it uses the frozen design.
 
 Budgets, resets and test ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -123,7 +141,8 @@ south the height of the core, at a 10.8 um pitch for each net, with VSS and VDD 
 straps below them run east to west with the same width and pitch. The top connects its grid to the M9 straps. The
 block's share of the static IR drop is 3% of the supply on each rail, counted from the M9 straps. The sign-off's
 ir check of run 11 measured 1.79% (12.5 mV) on VDD and 1.11% (7.7 mV) on VSS at TT with the workload's 108.1 mW,
-both at the ring manager's memory. Both figures are estimates, because the memories have only a typical Liberty
+both at the ring manager's memory. On ``hia_eco`` the whole sign-off of run 20 measured 1.79% (12.5 mV) on VDD at
+the same memory and 1.11% (7.8 mV) on VSS near the east edge, with 109.0 mW. All figures are estimates, because the memories have only a typical Liberty
 view and are counted at 3 mW each.
 
 Hand-off constraints

@@ -465,18 +465,18 @@ banned instances are 11,456 ``INVx1`` (10,653 RVT, 592 LVT, 211 SLVT), most of t
 flip-flops. The 12% of wire capacitance costs 5.6 ps of setup. Hold at FF gains 2.1 ps, because the data wires
 slow down more than the clock's shared branches.
 
-=============================== ================ ================== ========================================
-Figure                          Frozen, run 11   Updated kit, run 13 Worst path on the updated kit
-=============================== ================ ================== ========================================
-Setup, func, SS                 +65.6 ps         +60.0 ps           ``u_prefetch/u_issue/issue_q[1]`` to
-                                                                    ``ar_addr_q[47]``
+=============================== ================ =================== ========================================
+Figure                          Frozen, run 11   Updated kit, run 13  Worst path on the updated kit
+=============================== ================ =================== ========================================
+Setup, func, SS                 +65.6 ps         +60.0 ps            ``u_prefetch/u_issue/issue_q[1]`` to
+                                                                     ``ar_addr_q[47]``
 Setup, shift, SS                +7,233 ps        +7,223 ps
-Hold, both modes, FF            +7.5 ps          +9.6 ps            scan input of
-                                                                    ``u_rx_path/u_align/ring[3].partial_q[7]``
+Hold, both modes, FF            +7.5 ps          +9.6 ps             scan input of
+                                                                     ``u_rx_path/u_align/ring[3].partial_q[7]``
 Hold, both modes, SS            +29.4 ps         +29.9 ps
-Clock insertion, SS / FF        223.7 / 147.7 ps 230.4 / 152.3 ps   latest at ``u_prefetch/u_desc_hi`` memory
+Clock insertion, SS / FF        223.7 / 147.7 ps 230.4 / 152.3 ps    latest at ``u_prefetch/u_desc_hi`` memory
 Clock skew, SS / FF             31.3 / 23.0 ps   32.7 / 23.6 ps
-=============================== ================ ================== ========================================
+=============================== ================ =================== ========================================
 
 Slack, slew, capacitance and fanout are the sign-off's (``--only slack,electrical,clocks``), with parasitics
 extracted by the updated rules and 5% derates. Slew, capacitance and fanout passed. Insertion delay and skew are

@@ -279,7 +279,11 @@ later. The resets run reaches the case on 4 of its 5 reset edges (the edge on th
 before it) and checks that new descriptors on that ring and its neighbour are used as posted.
 
 Neither fault can be caught at the ports. A check on the clock-gate enable or on the memories' write enable
-would have to look inside ``dut``, which this testbench does not do.
+would have to look inside ``dut``. The sign-off's rules for a bench (its help on function, section design) bar
+that, because the same bench also runs on the synthesized and the routed netlists, where those names do not
+stand. Both mutants therefore stay listed as survivors with the argument above. Mutant 15 does change a
+clock-gate enable: one extra edge of a stopped ring's buffer state for each late descriptor, which costs
+dynamic power only, and the specification states no enable condition for that gate.
 
 Scan and reset checks
 ---------------------
@@ -392,43 +396,27 @@ Layout checks
 ``make signoff`` runs the whole sign-off command and then the project's own checks on the final layout, each
 followed by its bad-input case. None of them repeats a check of the sign-off command.
 
-==================================== ================================================ =============================
+==================================== ================================================ ==============================
 Check                                What it measures                                 Bad input that must fail
-==================================== ================================================ =============================
-``scan-sim``, ``four-state``         as above                                         as above
-``check-clock``                      clk insertion delay (at most 350 ps) and skew    ``clock_tight_limits``: limits
-                                     (at most 80 ps) from the pin to every register   of 100 ps and 5 ps, so both
-                                     and memory clock pin, at SS and at FF, one       items fail at both corners
-                                     session a corner
-``slvt-final``                       SLVT share of the routed netlist's standard      a copy of the routed netlist
-                                     cells (at most 32%)                              with every cell turned SLVT
-``check-floorplan``                  starting utilization at global placement (54%    ``floorplan_rotated_macro_
-                                     within 2 points), 2:1 outline, keep-outs,        moved_pin``: a memory rotated
-                                     channels, pins, memory places, scan chains and   and a pin moved
-                                     routing layers
-==================================== ================================================ =============================
-
-The targets of the bad cases are ``check-clock-selftest``, ``slvt-final-selftest`` and
-``check-floorplan-selftest``. CI runs the floorplan check and its case on every landing; the others need the
-routed layout and run under ``make signoff``.
-
-The kit update and the ECO have checks of their own, which ``make signoff`` runs after the ECO's sign-off.
-
-==================================== ================================================ =============================
-Check                                What it measures                                 Bad input that must fail
-==================================== ================================================ =============================
+==================================== ================================================ ==============================
 ``check-kit``                        the generated kit update against the installed   ``kit_rules_m8``,
                                      kit: capacitance 1.12 times on M2 to M7 only,    ``kit_setrc_m4``,
                                      resistance unchanged, the banned list complete   ``kit_banned_short``
 ``check-eco-banned``                 no banned master in the ECO's netlist and DEF    the frozen netlist; the
-                                                                                  netlist with one ``INVx1``
-                                                                                  left
-``check-eco-unmoved``                at least 90% of the legal logic cells unmoved    every other row shifted a
-                                     (specification, section Unmoved cells), and the  site; every ``SDFHx1``
-                                     share with fill and taps                         resized
+                                                                                      netlist with one ``INVx1``
+                                                                                      left
+``check-eco-unmoved``                at least 90% of the legal logic cells unmoved,   every other row shifted a
+                                     at least 90% of all legal instances with fill    site; every ``SDFHx1``
+                                     and taps, and every tap cell unmoved             resized; one tap moved; the
+                                     (specification, section Unmoved cells)           1.0 ECO rebuilt from its
+                                                                                      commit (``make
+                                                                                      eco-release-1-0``)
 ``check-eco-macros``                 every memory at its frozen place, orientation    a memory moved, mirrored, or
                                      and FIXED status                                 no longer FIXED
-==================================== ================================================ =============================
+``check-eco-memory-hold``            at least 20 ps of hold slack at every timed      the frozen layout as signed
+                                     memory input at FF in both modes, with only FF   off
+                                     loaded, and a tie cell on every untimed one
+==================================== ================================================ ==============================
 
 The scan shift (``scan-sim-eco``), the four-state reset run (``four-state-eco``, on the routed netlist with the
 kit's cell models), the clock check with the updated extraction rules (``check-clock-eco``), the SLVT share

@@ -24,16 +24,16 @@ hia_eco,bench_short_frame_rx_packet_cycles,17.87
 hia_eco,bench_short_frame_tx_packet_cycles,18.02
 hia_eco,bench_tx_one_credit_packet_cycles,16.22
 hia_eco,bench_tx_packet_cycles,16.27
-hia_eco,cell_area_um2,11971.4
+hia_eco,cell_area_um2,12045
 hia_eco,core_area_um2,24389.6
 hia_eco,die_area_um2,24869
 hia_eco,excepted_endpoints,373
 hia_eco,exceptions,14
-hia_eco,hold_slack_ns,0.009195
+hia_eco,hold_slack_ns,0.008546
 hia_eco,max_delays_ns,15.943
 hia_eco,period_ns,0.943
-hia_eco,power_mw,108.651
-hia_eco,setup_slack_ns,0.056203
+hia_eco,power_mw,108.959
+hia_eco,setup_slack_ns,0.056359
 hia_eco,synth_cells,68233
 hia_eco,timed_endpoints,78478
-hia_eco,wire_length_um,451392
+hia_eco,wire_length_um,456125
