@@ -27,10 +27,11 @@ No. Run                               Stage reached  WNS (ps) TNS (ps)  Hold(ps)
 18  release 1.0, both levels          sign-off       +65.6    0         +7.5     0        0      11,773     013
 19  ECO, frozen fill, memory hold     sign-off, part +56.4    0         +8.5     0        0      \-         014
 20  both levels, recorded, 1.1        sign-off       +65.6    0         +7.5     0        0      11,773     015
+21  release 1.1, both levels          sign-off       +65.6    0         +7.5     0        0      11,773     016
 === ================================= ============== ======== ========= ======== ======== ====== ========== ==============
 
 The rows of runs 17 and 18 give the figures of ``hia``; those of ``hia_eco`` in the same runs equal run 15's.
-The row of run 20 gives ``hia``; its ``hia_eco`` figures equal run 19's.
+The rows of runs 20 and 21 give ``hia``; their ``hia_eco`` figures equal run 19's.
 
 Run 10's slack figures are the flow's own report after routing. Sign-off passed electrical and slack on that
 layout, and the run was stopped during its clocks check, before it printed figures, to start run 11, the whole
