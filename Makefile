@@ -1,4 +1,9 @@
-BUILD := build
+# the level built by this make: its settings (build folder, period, kit, outline) in levels/LEVEL.mk
+LEVEL ?= hia
+BUILD_ROOT := build
+LEVEL_SETTINGS := levels/$(LEVEL).mk
+include $(LEVEL_SETTINGS)
+export HIA_PERIOD_PS HIA_KIT_DIR HIA_MEMORY_HOLD_PS HIA_KEEP_SCAN_ENABLE_SIZES
 RTL_FILES := $(sort $(wildcard rtl/*.v))
 MACRO_MODELS := $(sort $(wildcard macros/*.v))
 THREADS ?= 4
@@ -18,6 +23,7 @@ $(BUILD)/stamps/rtl.sha: $(RTL_FILES) $(MACRO_MODELS) FORCE
 	$(content_stamp)
 
 -include tools/*.mk
+-include levels/checks.mk
 -include model/model.mk
 -include eco/checks.mk
 -include eco/eco.mk
@@ -30,7 +36,7 @@ ci:
 
 # the whole sign-off and the project's own checks on the final layout, from a clean checkout
 .PHONY: signoff
-signoff: gds
+signoff:
 	bash scripts/signoff_steps.sh
 
 # SLVT share of the routed netlist's standard cells (at most SLVT_LIMIT percent)
@@ -51,3 +57,7 @@ slvt-final-selftest: $(PNR)/final.def
 	@grep -q "SLVT is 100.0% of the cells" $(PNR)/selftest/all_slvt.txt || \
 		{ echo "slvt-final-selftest: wrong failure"; tail -n 3 $(PNR)/selftest/all_slvt.txt; exit 1; }
 	@echo "slvt-final-selftest PASS: an all-SLVT netlist fails"
+
+# another level's targets from this make: make hia_fast-gds runs make LEVEL=hia_fast gds
+hia_fast-%: FORCE
+	$(MAKE) --no-print-directory LEVEL=hia_fast $*

@@ -26,6 +26,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Port budgets keep their share of the functional core period, rounded to the ps: AXI and interrupts
+# 49.84% (470 ps at 943, 415 at 833), switch streams 40.3% (380 at 943, 336 at 833).
+set axi_budget [expr {round($func_period * 0.4984)}]
+set switch_budget [expr {round($func_period * 0.403)}]
+
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival pclk]
@@ -33,21 +38,21 @@ set apb_outside [at_mean_arrival pclk]
 # axi manager
 set axi_inputs [get_ports -filter "direction == input" axi_*]
 set axi_outputs [get_ports -filter "direction == output" axi_*]
-set_input_delay {*}$core_outside -max 470 $axi_inputs
+set_input_delay {*}$core_outside -max $axi_budget $axi_inputs
 set_input_delay {*}$core_outside -min 0 $axi_inputs
-set_output_delay {*}$core_outside -max 470 $axi_outputs
+set_output_delay {*}$core_outside -max $axi_budget $axi_outputs
 set_output_delay {*}$core_outside -min 0 $axi_outputs
 
 # switch streams and credits
 set switch_inputs [get_ports -filter "direction == input" sw_*]
 set switch_outputs [get_ports -filter "direction == output" sw_*]
-set_input_delay {*}$core_outside -max 380 $switch_inputs
+set_input_delay {*}$core_outside -max $switch_budget $switch_inputs
 set_input_delay {*}$core_outside -min 0 $switch_inputs
-set_output_delay {*}$core_outside -max 380 $switch_outputs
+set_output_delay {*}$core_outside -max $switch_budget $switch_outputs
 set_output_delay {*}$core_outside -min 0 $switch_outputs
 
 # interrupts
-set_output_delay {*}$core_outside -max 470 [get_ports irq*]
+set_output_delay {*}$core_outside -max $axi_budget [get_ports irq*]
 set_output_delay {*}$core_outside -min 0 [get_ports irq*]
 
 # apb slave

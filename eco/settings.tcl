@@ -96,44 +96,3 @@ proc note {file text} {
     close $report
     puts $text
 }
-
-# Memory inputs are repaired to the memory hold limit and a routing allowance, because the memories
-# have a typical view only. The repair session adds the difference to the constraints' 8 ps of hold
-# uncertainty on the memories' clock pins, which sets the pins' own uncertainty in its place.
-set constraints_hold_uncertainty 8
-set memory_hold_limit 20
-set memory_hold_allowance 14
-
-proc memory_clock_pins {} {
-    global macro_clock_pins
-    set pins {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            foreach pin $macro_clock_pins {
-                lappend pins [string map {\\ {}} [$inst getName]]/$pin
-            }
-        }
-    }
-    return $pins
-}
-
-# the last memory inputs under the limit after routing take one of these each
-set memory_hold_fix_margin 4
-set memory_hold_buffer BUFx2_ASAP7_75t_R
-
-proc memory_input_pins {} {
-    global macro_clock_pins
-    set pins {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set name [[$iterm getMTerm] getName]
-            if {[$iterm isInputSignal] && $name ni $macro_clock_pins && [$iterm getNet] ne "NULL"} {
-                lappend pins [get_pins [string map {\\ {}} [$inst getName]]/$name]
-            }
-        }
-    }
-    return $pins
-}

@@ -149,8 +149,10 @@ file delete $summary
 report_corner_timing "after the tree, before repair" $summary
 
 # repair: setup at SS, hold at FF in both modes
+hold_scan_enable_sizes 1
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
+hold_scan_enable_sizes 0
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -14,7 +14,7 @@ write_verilog -remove_cells {TAPCELL* FILLER*} [file join $results ${design}_fin
 
 # extracted parasitics, read for each scene
 set spef [file join $results ${design}_final.spef]
-extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
+extract_parasitics -ext_model_file $extraction_rules
 write_spef $spef
 foreach scene [sta::scenes] {
     read_spef -corner [$scene name] $spef

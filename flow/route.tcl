@@ -41,8 +41,10 @@ report_corner_timing "global route, before repair" $summary
 global_route -start_incremental
 # slew on routed estimates: the scan enable tree's upper levels missed the 320 ps limit after routing
 repair_design -slew_margin 10
+hold_scan_enable_sizes 1
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
+hold_scan_enable_sizes 0
 detailed_placement
 if {[catch {global_route -end_incremental -congestion_report_file $congestion_report} message]
     || [file exists $congestion_report]} {

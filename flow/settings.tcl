@@ -39,11 +39,25 @@ proc read_libraries {} {
     }
 }
 
+# The level's kit update (HIA_KIT_DIR in its settings), empty for the installed kit: its layer RC and
+# extraction rules replace the platform's, and its banned masters join the dont-use list below.
+set level_kit ""
+if {[info exists ::env(HIA_KIT_DIR)]} {
+    set level_kit $::env(HIA_KIT_DIR)
+}
+if {$level_kit ne ""} {
+    set layer_rc_file [file join $level_kit setRC.tcl]
+    set extraction_rules [file join $level_kit rcx_patterns.rules]
+} else {
+    set layer_rc_file [file join $platform setRC.tcl]
+    set extraction_rules [file join $platform rcx_patterns.rules]
+}
+
 # constraints, with their derates, and wire estimates
 proc read_timing_setup {} {
-    global platform
+    global layer_rc_file
     read_sdc $::env(PNR_SDC)
-    source [file join $platform setRC.tcl]
+    source $layer_rc_file
     # M8 and M9 carry no resistance in the platform's tables, which stops the drop analysis
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
@@ -51,6 +65,10 @@ proc read_timing_setup {} {
 
 # cells kept out of optimization, as in synthesis
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *DC_ASAP7*}
+if {$level_kit ne ""} {
+    source [file join $level_kit dont_use.tcl]
+    lappend dont_use_cells {*}$kit_banned_masters
+}
 
 # routing
 set signal_layers {M2 M7}
@@ -109,6 +127,26 @@ set port_buffer_cell BUFx4_ASAP7_75t_R
 set scan_chains 16
 set scan_pclk_chain 16
 set sync_first_stage_pattern *sync*stage1*
+
+# The scan enable is constant in both timed modes, so timing repair sees no path through its tree and
+# may shrink its buffers to the smallest size. A level that sets HIA_KEEP_SCAN_ENABLE_SIZES to 1 holds
+# them dont-touch through each repair; hia leaves them free, as released.
+set keep_scan_enable_sizes 0
+if {[info exists ::env(HIA_KEEP_SCAN_ENABLE_SIZES)] && $::env(HIA_KEEP_SCAN_ENABLE_SIZES) ne ""} {
+    set keep_scan_enable_sizes $::env(HIA_KEEP_SCAN_ENABLE_SIZES)
+}
+
+proc hold_scan_enable_sizes {flag} {
+    global keep_scan_enable_sizes
+    if {!$keep_scan_enable_sizes} {
+        return
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^scan_en_(root|level[0-9]+_[0-9]+|leaf_[0-9]+)$} [$inst getName]]} {
+            $inst setDoNotTouch $flag
+        }
+    }
+}
 
 proc is_flop {inst} {
     set master [[$inst getMaster] getName]
@@ -223,7 +261,7 @@ proc read_corner_libraries {} {
 set shift_sdc [file join [file dirname [info script]] .. constraints hia_shift.sdc]
 
 proc read_mode_setup {} {
-    global platform corner_processes shift_sdc
+    global platform corner_processes shift_sdc layer_rc_file
     read_sdc -mode func $::env(PNR_SDC)
     read_sdc -mode shift $shift_sdc
     set scenes [lmap scene [sta::scenes] {$scene name}]
@@ -232,7 +270,7 @@ proc read_mode_setup {} {
             define_scene shift_$corner -mode shift -liberty [corner_libraries $process]
         }
     }
-    source [file join $platform setRC.tcl]
+    source $layer_rc_file
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
@@ -263,6 +301,73 @@ set clock_skew_limit 80
 # timing repair
 set setup_margin 10
 set hold_margin 12
+
+# Memory inputs are repaired to the memory hold limit and a routing allowance, because the memories
+# have a typical view only. The repair session adds the difference to the constraints' 8 ps of hold
+# uncertainty on the memories' clock pins, which sets the pins' own uncertainty in its place.
+set constraints_hold_uncertainty 8
+set memory_hold_limit 20
+set memory_hold_allowance 14
+
+proc memory_clock_pins {} {
+    global macro_clock_pins
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            foreach pin $macro_clock_pins {
+                lappend pins [string map {\\ {}} [$inst getName]]/$pin
+            }
+        }
+    }
+    return $pins
+}
+
+# the last memory inputs under the limit after routing take one of these each
+set memory_hold_fix_margin 4
+set memory_hold_buffer BUFx2_ASAP7_75t_R
+
+proc memory_input_pins {} {
+    global macro_clock_pins
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set name [[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal] && $name ni $macro_clock_pins && [$iterm getNet] ne "NULL"} {
+                lappend pins [get_pins [string map {\\ {}} [$inst getName]]/$name]
+            }
+        }
+    }
+    return $pins
+}
+
+# The level's memory hold target in ps (HIA_MEMORY_HOLD_PS), or empty where hold repair takes the
+# constraints alone. With a target, the memories' clock pins take the target and the routing allowance
+# on top of the constraints' hold uncertainty while hold is repaired.
+set level_memory_hold ""
+if {[info exists ::env(HIA_MEMORY_HOLD_PS)]} {
+    set level_memory_hold $::env(HIA_MEMORY_HOLD_PS)
+}
+
+proc repair_hold {} {
+    global hold_margin level_memory_hold constraints_hold_uncertainty memory_hold_allowance
+    if {$level_memory_hold eq ""} {
+        repair_timing -hold -hold_margin $hold_margin
+        return
+    }
+    set uncertainty [expr {$constraints_hold_uncertainty + $level_memory_hold + $memory_hold_allowance - $hold_margin}]
+    foreach mode {func shift} {
+        set_mode $mode
+        set_clock_uncertainty -hold $uncertainty [get_pins [memory_clock_pins]]
+    }
+    repair_timing -hold -hold_margin $hold_margin
+    foreach mode {func shift} {
+        set_mode $mode
+        set_clock_uncertainty -hold $constraints_hold_uncertainty [get_pins [memory_clock_pins]]
+    }
+}
 
 # reports
 proc report_corner_timing {title file} {

@@ -6,8 +6,8 @@ if {[info exists ::env(CHECK_INSERTION_LIMIT)]} {
     set insertion_limit $::env(CHECK_INSERTION_LIMIT)
 }
 set skew_limit $clock_skew_limit
-# the kit update's extraction rules, where given
-set rules [file join $platform rcx_patterns.rules]
+# the level's extraction rules (the kit update's where the level has one), or those given
+set rules $extraction_rules
 if {[info exists ::env(CHECK_RULES)]} {
     set rules $::env(CHECK_RULES)
 }

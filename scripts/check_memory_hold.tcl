@@ -2,8 +2,8 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set corner fast
 set limit $::env(CHECK_HOLD_LIMIT)
-# the kit update's extraction rules, where given
-set rules [file join $platform rcx_patterns.rules]
+# the level's extraction rules (the kit update's where the level has one), or those given
+set rules $extraction_rules
 if {[info exists ::env(CHECK_RULES)]} {
     set rules $::env(CHECK_RULES)
 }
@@ -32,7 +32,7 @@ if {[catch {
     foreach scene $scenes mode {func shift} {
         define_scene $scene -mode $mode -liberty $libraries
     }
-    source [file join $platform setRC.tcl]
+    source $layer_rc_file
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
     set spef [file join $results check_memory_hold_$corner.spef]

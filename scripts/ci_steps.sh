@@ -1,14 +1,12 @@
 #!/usr/bin/env bash
-# the checks of every landing; each step's verdict is printed and the script
-# ends with a passed/failed count
+# the checks of every landing, in three lanes side by side at four threads each: the sign-off's
+# function checks, the frozen design hia with the kit update, and the speed grade hia_fast. Each
+# step's verdict is printed, lane by lane, and the script ends with a passed/failed count.
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 export QT_QPA_PLATFORM=offscreen
-
-passed=0
-failed=0
-failures=()
+mkdir -p build/ci
 
 step() {
     local name=$1
@@ -16,40 +14,61 @@ step() {
     echo "=== $name"
     local start=$SECONDS
     if "$@"; then
-        passed=$((passed + 1))
         echo "=== $name: passed in $((SECONDS - start)) s"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
         echo "=== $name: FAILED in $((SECONDS - start)) s"
     fi
 }
 
 signoff_ok() {
     # exit 0 covers PASS, OPEN and PARTIAL; only a listed miss may stay open
+    local log=$1
+    shift
     "$@" | tee "$log"
     local status=${PIPESTATUS[0]}
     [ "$status" -eq 0 ] || return 1
     tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-mkdir -p build/ci
-log=build/ci/function.log
-step "sign-off function and coverage checks" signoff_ok signoff run signoff/hia.toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/function
-step "flow through global placement" make flow-ci
-step "equivalence of the placed netlist" make equivalence-placed
-log=build/ci/early.log
-step "early sign-off of the placed layout" make pnr-early
-step "floorplan and scan targets" make check-floorplan
-step "floorplan check on a bad layout" make check-floorplan-selftest
-step "kit update" make kit
-step "kit update against the installed kit" make check-kit
-step "kit check on damaged updates" make check-kit-selftest
-log=build/ci/early_eco.log
-step "early sign-off of the ECO configuration" signoff_ok make --no-print-directory pnr-early-eco
+function_lane() {
+    step "sign-off function and coverage checks" signoff_ok build/ci/function.log \
+        signoff run signoff/hia.toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/function
+    step "pin comparison on a moved pin" make check-pins-selftest
+}
 
-for name in "${failures[@]}"; do
-    echo "failed: $name"
+hia_lane() {
+    step "flow through global placement" make flow-ci
+    step "equivalence of the placed netlist" make equivalence-placed
+    step "early sign-off of the placed layout" signoff_ok build/ci/early.log make --no-print-directory pnr-early
+    step "floorplan and scan targets" make check-floorplan
+    step "floorplan check on a bad layout" make check-floorplan-selftest
+    step "kit update" make kit
+    step "kit update against the installed kit" make check-kit
+    step "kit check on damaged updates" make check-kit-selftest
+    step "early sign-off of the ECO configuration" signoff_ok build/ci/early_eco.log make --no-print-directory pnr-early-eco
+}
+
+fast_lane() {
+    step "hia_fast: flow through global placement" make hia_fast-flow-ci
+    step "hia_fast: equivalence of the placed netlist" make hia_fast-equivalence-placed
+    step "hia_fast: early sign-off of the placed layout" signoff_ok build/ci/early_fast.log make --no-print-directory hia_fast-pnr-early
+    step "hia_fast: floorplan and scan targets" make hia_fast-check-floorplan
+}
+
+function_lane > build/ci/lane_function.log 2>&1 &
+function_pid=$!
+fast_lane > build/ci/lane_hia_fast.log 2>&1 &
+fast_pid=$!
+hia_lane > build/ci/lane_hia.log 2>&1
+wait $function_pid $fast_pid
+
+for lane in function hia hia_fast; do
+    echo "##### lane $lane"
+    cat build/ci/lane_$lane.log
 done
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+passed=$(cat build/ci/lane_*.log | grep -c -E '^=== .*: passed in ')
+failed=$(cat build/ci/lane_*.log | grep -c -E '^=== .*: FAILED in ')
+cat build/ci/lane_*.log | grep -E '^=== .*: FAILED in ' | sed -E 's/^=== (.*): FAILED in .*/failed: \1/'
+expected=$(grep -c '^    step "' "$0")
+echo "$passed passed, $failed failed, of $expected steps"
+[ "$failed" -eq 0 ] && [ "$passed" -eq "$expected" ]

@@ -1,15 +1,15 @@
 #!/usr/bin/env bash
-# make signoff: both levels, each by the whole sign-off command and then the project's own checks,
-# each followed by its bad-input case: the frozen design, then the kit update and its ECO. Every
-# step's verdict is printed and the script ends with a passed/failed count. The frozen layout must
-# exist (make gds runs first).
+# make signoff: the three levels, each by the whole sign-off command and by the project's own checks,
+# each check followed by its bad-input case. The layouts are built first, hia with its ECO beside the
+# speed grade; then the whole runs go one at a time in one lane while the project's checks run in
+# another. Each lane's steps are printed in turn, and the script ends with a passed/failed count.
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 export QT_QPA_PLATFORM=offscreen
 jobs=${SIGNOFF_JOBS:-8}
 # SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv (not in CI, which can't record).
-# SIGNOFF_RELEASE=1 applies the release bars in both whole runs: nothing may be open, and the figures
+# SIGNOFF_RELEASE=1 applies the release bars in the whole runs: nothing may be open, and the figures
 # are compared with the committed runs/signoff.csv. The sign-off command takes the two in separate
 # runs, so a release is a recorded run, a commit of runs/signoff.csv, then a release run.
 record=()
@@ -19,10 +19,8 @@ if [ -n "${SIGNOFF_RECORD:-}" ] && [ -n "${SIGNOFF_RELEASE:-}" ]; then
 fi
 [ -n "${SIGNOFF_RECORD:-}" ] && record=(--record)
 [ -n "${SIGNOFF_RELEASE:-}" ] && record=(--release)
-
-passed=0
-failed=0
-failures=()
+logs=build/signoff_logs
+mkdir -p $logs
 
 step() {
     local name=$1
@@ -30,11 +28,8 @@ step() {
     echo "=== $name"
     local start=$SECONDS
     if "$@"; then
-        passed=$((passed + 1))
         echo "=== $name: passed in $((SECONDS - start)) s"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
         echo "=== $name: FAILED in $((SECONDS - start)) s"
     fi
 }
@@ -42,56 +37,102 @@ step() {
 signoff_ok() {
     # a whole run passes this step only with SIGNOFF PASS: exit 0 also covers OPEN (pending rows),
     # which is not signed off
+    local log=$1
+    shift
     "$@" | tee "$log"
     local status=${PIPESTATUS[0]}
     [ "$status" -eq 0 ] || return 1
     tail -n 1 "$log" | grep -Eq '^SIGNOFF PASS'
 }
 
-mkdir -p build/signoff_logs
+# layouts
+hia_layouts() {
+    step "layout of hia" make gds
+    step "hand-off views of hia" make -j 4 handoff-hia
+    step "kit update" make kit
+    step "ECO to GDS" make eco
+    step "hand-off views of hia_eco" make -j 4 handoff-hia_eco
+}
 
-# the frozen design
-step "hand-off views of hia" make -j 4 handoff-hia
-step "hand-off checks on bad inputs" make handoff-selftest
-log=build/signoff_logs/signoff.log
-step "whole sign-off of hia, both modes" signoff_ok signoff run signoff/hia.toml -j "$jobs" "${record[@]}" --out build/signoff_whole
-step "scan shift through every chain" make scan-sim
-step "scan shift on broken chains" make scan-sim-selftest
-step "four-state reset" make four-state
-step "four-state reset on broken RTL" make four-state-selftest
-step "clock insertion delay and skew" make check-clock
-step "clock check with tighter limits" make check-clock-selftest
-step "SLVT share of the final netlist" make slvt-final
-step "SLVT check on an all-SLVT netlist" make slvt-final-selftest
-step "starting utilization and scan" make check-floorplan
-step "floorplan check on a bad layout" make check-floorplan-selftest
+fast_layout() {
+    step "hia_fast: layout" make hia_fast-gds
+    step "hia_fast: hand-off views" make -j 4 handoff-hia_fast
+}
 
-# the kit update and the ECO on the frozen layout
-step "kit update" make kit
-step "kit update against the installed kit" make check-kit
-step "kit check on damaged updates" make check-kit-selftest
-step "ECO to GDS" make eco
-step "hand-off views of hia_eco" make -j 4 handoff-hia_eco
-log=build/signoff_logs/signoff_eco.log
-step "whole sign-off of hia_eco, both modes" signoff_ok signoff run signoff/hia_eco.toml -j "$jobs" "${record[@]}" --out build/signoff_eco
-step "no banned instance in the ECO" make check-eco-banned
-step "banned check on frozen netlists" make check-eco-banned-selftest
-step "legal cells unmoved by the ECO" make check-eco-unmoved
-step "unmoved check on moved layouts" make check-eco-unmoved-selftest
-step "the 1.0 ECO rebuilt from its commit" make eco-release-1-0
-step "unmoved check on the 1.0 ECO" make check-eco-unmoved-release-1-0
-step "macros at their frozen places" make check-eco-macros
-step "macro check on moved macros" make check-eco-macros-selftest
-step "ECO scan shift through every chain" make scan-sim-eco
-step "ECO four-state reset" make four-state-eco
-step "ECO hold at the memory inputs" make check-eco-memory-hold
-step "memory hold check on the frozen layout" make check-eco-memory-hold-selftest
-step "ECO clock insertion delay and skew" make check-clock-eco
-step "ECO SLVT share" make slvt-eco
-step "ECO floorplan" make check-floorplan-eco
+# the whole runs, one at a time
+whole_runs() {
+    step "whole sign-off of hia, both modes" signoff_ok $logs/signoff.log \
+        signoff run signoff/hia.toml -j "$jobs" "${record[@]}" --out build/signoff_whole
+    step "whole sign-off of hia_eco, both modes" signoff_ok $logs/signoff_eco.log \
+        signoff run signoff/hia_eco.toml -j "$jobs" "${record[@]}" --out build/signoff_eco
+    step "whole sign-off of hia_fast, both modes" signoff_ok $logs/signoff_fast.log \
+        signoff run signoff/hia_fast.toml -j "$jobs" "${record[@]}" --out build/hia_fast/signoff_whole
+}
 
-for name in "${failures[@]}"; do
-    echo "failed: $name"
-done
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+# the project's own checks
+own_checks() {
+    step "hand-off checks on bad inputs" make handoff-selftest
+    step "scan shift through every chain" make scan-sim
+    step "scan shift on broken chains" make scan-sim-selftest
+    step "four-state reset" make four-state
+    step "four-state reset on broken RTL" make four-state-selftest
+    step "clock insertion delay and skew" make check-clock
+    step "clock check with tighter limits" make check-clock-selftest
+    step "SLVT share of the final netlist" make slvt-final
+    step "SLVT check on an all-SLVT netlist" make slvt-final-selftest
+    step "starting utilization and scan" make check-floorplan
+    step "floorplan check on a bad layout" make check-floorplan-selftest
+
+    step "kit update against the installed kit" make check-kit
+    step "kit check on damaged updates" make check-kit-selftest
+    step "no banned instance in the ECO" make check-eco-banned
+    step "banned check on frozen netlists" make check-eco-banned-selftest
+    step "legal cells unmoved by the ECO" make check-eco-unmoved
+    step "unmoved check on moved layouts" make check-eco-unmoved-selftest
+    step "the 1.0 ECO rebuilt from its commit" make eco-release-1-0
+    step "unmoved check on the 1.0 ECO" make check-eco-unmoved-release-1-0
+    step "macros at their frozen places" make check-eco-macros
+    step "macro check on moved macros" make check-eco-macros-selftest
+    step "ECO scan shift through every chain" make scan-sim-eco
+    step "ECO four-state reset" make four-state-eco
+    step "ECO hold at the memory inputs" make check-eco-memory-hold
+    step "memory hold check on the frozen layout" make check-eco-memory-hold-selftest
+    step "ECO clock insertion delay and skew" make check-clock-eco
+    step "ECO SLVT share" make slvt-eco
+    step "ECO floorplan" make check-floorplan-eco
+
+    step "hia_fast: pins against hia's abstract" make check-pins-hia_fast
+    step "hia_fast: pin comparison on a moved pin" make check-pins-selftest
+    step "hia_fast: scan shift through every chain" make hia_fast-scan-sim
+    step "hia_fast: scan shift of the routed netlist" make hia_fast-scan-sim-final
+    step "hia_fast: four-state reset of the routed netlist" make hia_fast-four-state-final
+    step "hia_fast: clock insertion delay and skew" make hia_fast-check-clock
+    step "hia_fast: SLVT share of the final netlist" make hia_fast-slvt-final
+    step "hia_fast: starting utilization and scan" make hia_fast-check-floorplan
+    step "hia_fast: hold at the memory inputs" make hia_fast-check-memory-hold
+    step "hia_fast: no banned instance" make hia_fast-check-banned
+}
+
+lanes() {
+    local pids=()
+    for lane in "$@"; do
+        $lane > $logs/lane_$lane.log 2>&1 &
+        pids+=($!)
+    done
+    wait "${pids[@]}"
+    for lane in "$@"; do
+        echo "##### $lane"
+        cat $logs/lane_$lane.log
+    done
+}
+
+rm -f $logs/lane_*.log
+lanes hia_layouts fast_layout
+lanes whole_runs own_checks
+
+passed=$(cat $logs/lane_*.log | grep -c -E '^=== .*: passed in ')
+failed=$(cat $logs/lane_*.log | grep -c -E '^=== .*: FAILED in ')
+cat $logs/lane_*.log | grep -E '^=== .*: FAILED in ' | sed -E 's/^=== (.*): FAILED in .*/failed: \1/'
+expected=$(grep -c '^    step "' "$0")
+echo "$passed passed, $failed failed, of $expected steps"
+[ "$failed" -eq 0 ] && [ "$passed" -eq "$expected" ]
