@@ -3,7 +3,7 @@
 PNR := $(BUILD)/pnr
 PNR_NETLIST ?= $(BUILD)/synth/hia.v
 PNR_SDC ?= constraints/hia_func.sdc
-PNR_SETTINGS := flow/settings.tcl tools/pnr_hooks.tcl
+PNR_SETTINGS := flow/settings.tcl tools/pnr_hooks.tcl $(LEVEL_SETTINGS) $(if $(HIA_KIT_DIR),$(HIA_KIT_DIR)/summary.txt)
 
 export FLOW_HOME ?= /opt/orfs/flow
 PNR_HOOKS ?= tools/pnr_hooks.tcl
@@ -145,7 +145,7 @@ check-clock-selftest: $(PNR)/final.def
 
 # signoff's timing, electrical and clock checks on the final layout
 pnr-slack: $(PNR)/final.def $(PNR)/final.gds
-	signoff run signoff/hia.toml --only slack,electrical,clocks --out $(BUILD)/signoff_slack -j 4
+	signoff run signoff/$(LEVEL).toml --only slack,electrical,clocks --out $(BUILD)/signoff_slack -j 4
 
 # committed picture of the placed block
 doc/layout_placed.png: $(PNR_SETTINGS) flow/picture.tcl $(PNR)/6_detail_place.odb
@@ -200,4 +200,4 @@ check-floorplan-selftest: $(PNR)/5_scan_stitch.odb
 
 # signoff's early checks on the placed, stitched layout
 pnr-early: $(PNR)/6_detail_place.odb
-	signoff run signoff/hia.toml --early $(PNR)/6_detail_place.def --out $(BUILD)/signoff_early
+	signoff run signoff/$(LEVEL).toml --early $(PNR)/6_detail_place.def --out $(BUILD)/signoff_early -j 4

@@ -1,5 +1,5 @@
 SYNTH_DIR := $(BUILD)/synth
-SYNTH_INPUTS := tools/synth.tcl $(sort $(wildcard constraints/*.sdc))
+SYNTH_INPUTS := tools/synth.tcl $(sort $(wildcard constraints/*.sdc)) $(LEVEL_SETTINGS) $(if $(HIA_KIT_DIR),$(HIA_KIT_DIR)/summary.txt)
 ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 	$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))

@@ -13,7 +13,17 @@ read_liberty $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeregfile_32x46.lib
 
 # flops without a scan twin and the platform's weak cells
 # DFFASRHQNx1 stays for the reset synchronizers, which test_mode bypasses and scan leaves out
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHL* DLL* SDF*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHL* DLL* SDF*}
+# the level's kit update (HIA_KIT_DIR): its banned masters too, and its layer RC below
+set level_kit ""
+if {[info exists ::env(HIA_KIT_DIR)]} {
+    set level_kit $::env(HIA_KIT_DIR)
+}
+if {$level_kit ne ""} {
+    source [file join $level_kit dont_use.tcl]
+    lappend dont_use {*}$kit_banned_masters
+}
+set_dont_use $dont_use
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 set_port_buffer BUFx2_ASAP7_75t_R
 
@@ -21,7 +31,11 @@ set_port_buffer BUFx2_ASAP7_75t_R
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef]
 read_lef $platform/lef/fakeregfile_128x64.lef $platform/lef/fakeregfile_32x46.lef
-flow_source $platform/setRC.tcl
+if {$level_kit ne ""} {
+    flow_source [file join $level_kit setRC.tcl]
+} else {
+    flow_source $platform/setRC.tcl
+}
 
 # names and registers as written
 set_flatten_separator /
