@@ -38,3 +38,12 @@ four-state-final: scan-sim-final
 	  echo "four-state-final FAIL: exit $$status, log in $(LEVEL_FOUR_STATE_FINAL)/sim.log"; \
 	  exit 1; \
 	fi
+
+# the worst setup paths of the placed layout, by class, at SS with ideal clocks
+.PHONY: path-classes
+path-classes: $(PNR)/6_detail_place.odb
+	@mkdir -p $(PNR)/reports
+	PNR_DIR=$(PNR) PNR_SDC=$(PNR_SDC) PATH_REPORT=$(PNR)/reports/path_classes.rpt \
+		openroad -no_init -no_splash -threads 2 -exit flow/path_classes.tcl > $(PNR)/logs/path_classes.log 2>&1 \
+		|| { tail -n 5 $(PNR)/logs/path_classes.log; exit 1; }
+	@sed -n '/^classes by worst slack/,$$p' $(PNR)/reports/path_classes.rpt
