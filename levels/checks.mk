@@ -47,3 +47,12 @@ path-classes: $(PNR)/6_detail_place.odb
 		openroad -no_init -no_splash -threads 2 -exit flow/path_classes.tcl > $(PNR)/logs/path_classes.log 2>&1 \
 		|| { tail -n 5 $(PNR)/logs/path_classes.log; exit 1; }
 	@sed -n '/^classes by worst slack/,$$p' $(PNR)/reports/path_classes.rpt
+
+# committed picture of a speed grade's routed layout
+ifneq ($(LEVEL),hia)
+.PHONY: picture-level
+doc/layout_$(LEVEL).png: $(PNR_SETTINGS) flow/picture_routed.tcl $(PNR)/final.def
+	QT_QPA_PLATFORM=offscreen PNR_DIR=$(PNR) PNR_PICTURE=$@ \
+		openroad -no_init -no_splash -threads 1 -log $(PNR)/logs/picture_routed.log -exit flow/picture_routed.tcl > /dev/null
+picture-level: doc/layout_$(LEVEL).png
+endif
