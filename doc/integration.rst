@@ -48,9 +48,10 @@ Hand-off views
 --------------
 
 The views for chip integration are written from the routed DEF by OpenROAD with the kit's LEF and Liberty files.
-``make handoff-hia`` writes those of the frozen layout to ``build/handoff/hia/``, and ``make handoff-hia_eco``
-those of the kit-update ECO to ``build/handoff/hia_eco/``, under the same file names. ``make handoff`` builds
-both, and stops with a message when the ECO layout has not been built. SS is 0.63 V at 100 C, FF 0.77 V at 0 C.
+``make handoff-hia`` writes those of the frozen layout to ``build/handoff/hia/``, ``make handoff-hia_eco``
+those of the kit-update ECO to ``build/handoff/hia_eco/``, and ``make handoff-hia_fast`` those of the speed grade
+to ``build/handoff/hia_fast/``, under the same file names. ``make handoff`` builds the first two, and stops with a
+message when the ECO layout has not been built. SS is 0.63 V at 100 C, FF 0.77 V at 0 C.
 The figures in this section come from ``make handoff-hia`` on the frozen layout of run 11 where they name no
 other source.
 
@@ -94,12 +95,15 @@ Clock   Design    SS, driver    SS, pin       FF, driver    FF, pin
 ======= ========= ============= ============= ============= =============
 clk     hia       194.9 ps      184.4 ps      125.7 ps      120.8 ps
 clk     hia_eco   201.0 ps      190.3 ps      129.4 ps      124.4 ps
+clk     hia_fast  209.8 ps      201.1 ps      136.3 ps      132.1 ps
 pclk    hia       50.6 ps       37.8 ps       31.2 ps       25.4 ps
 pclk    hia_eco   51.5 ps       38.3 ps       31.6 ps       25.7 ps
+pclk    hia_fast  49.3 ps       38.2 ps       30.6 ps       25.6 ps
 ======= ========= ============= ============= ============= =============
 
 The figures are those of ``hia_clock.txt``, over 18,878 clk and 97 pclk registers, from ``make handoff-hia`` on
-the layout of run 11 and ``make handoff-hia_eco`` on the ECO of run 20. The ECO's clock arrives about 6 ps later
+the layout of run 11, ``make handoff-hia_eco`` on the ECO of run 20 and ``make handoff-hia_fast`` on the speed
+grade of run 26. The ECO's clock arrives about 6 ps later
 at SS and 4 ps later at FF, from the kit update's wire capacitance on an unchanged tree.
 
 Hold at the memories
@@ -115,9 +119,11 @@ Design    Worst hold, FF        Under 20 ps     Worst input
 ========= ===================== =============== ==================================================
 hia       +7.5 ps, both modes   90 of 744       ``waddr_in[4]`` of ``u_rx_path/u_stage_b0_lo``
 hia_eco   +26.9 ps, both modes  0 of 744        ``waddr_in[5]`` of ``u_rx_path/u_stage_b0_lo``
+hia_fast  +36.0 ps, both modes  0 of 744        ``wdata_in[14]`` of ``u_rx_path/u_stage_b1_hi``
 ========= ===================== =============== ==================================================
 
-The figures are those of run 19 in the runs table. Integration should keep the memories' hold margin of ``hia``
+The figures are those of run 19 in the runs table, and for ``hia_fast`` of ``make hia_fast-check-memory-hold``
+on the layout of run 26. Integration should keep the memories' hold margin of ``hia``
 in view where it uses the frozen design.
 
 Budgets, resets and test ports
@@ -170,6 +176,21 @@ extraction rules raise wire capacitance by 12% on M2 to M7. Its outline, pins, p
 the frozen layout. The abstract and the pin order are therefore one committed file each, and both ``make
 handoff-hia`` and ``make handoff-hia_eco`` fail if their own build differs from it in any byte. The netlist,
 parasitics, models, SDCs and clock figures are the ECO's own.
+
+Speed grade views
+~~~~~~~~~~~~~~~~~
+
+``hia_fast`` is the same RTL laid out again at 833 ps on the updated kit (specification, section Speed grade
+hia_fast). Its outline, pins and pin order are those of ``hia``: its abstract and pin order are committed as
+``handoff/hia_fast.lef`` and ``handoff/hia_fast.pins``, ``make check-pins-hia_fast`` compares them with
+``hia``'s and fails on any pin whose name, order, layer or shape differs, so either grade drops into the same
+slot. Everything else is the speed grade's own and must not be mixed with ``hia``'s: its netlist, SPEF (by the
+updated kit's rules), Liberty models, SDCs (a clk of 833 ps, port budgets of 415 ps for AXI and interrupts and
+336 ps for the switch streams) and clock figures.
+
+Integration sees two differences. Its Liberty models carry the speed grade's own arcs, which come from a
+different placement and a faster netlist, so a top must be timed again with them rather than with ``hia``'s. Its
+power on the same workload is higher, because every clocked node switches 13% more often at 1.2 GHz.
 
 Software
 --------

@@ -576,3 +576,92 @@ resized    Moved instances whose master has changed
 removed    Legal instances with no instance of the same name in the final layout
 added      Final instances with no instance of the same name in the start layout
 =========  ====================================================================================
+
+Speed grade hia_fast
+--------------------
+
+``hia_fast`` is the frozen RTL laid out again at 833 ps (1.2 GHz) on the updated kit (section Kit update), in the
+outline and with the pins of ``hia``, for the processor's faster product. Its level settings stand in
+``levels/hia_fast.mk``, and ``make hia_fast-TARGET`` runs any target of the flow for it in ``build/hia_fast``
+with the same stage scripts as ``hia``. ``hia`` and ``hia_eco`` are built and signed off as released.
+
+Period and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints take the core period from the level's ``HIA_PERIOD_PS`` (943 ps where none is given, which is
+``hia``'s) and derive the AXI, interrupt and switch budgets from their shares of it, rounded to the picosecond.
+The shares are those of ``hia``'s budgets.
+
+============================ ========= ============ ============ ===================================
+Interface                    Share     At 943 ps    At 833 ps    Left for the block's own path at 833
+============================ ========= ============ ============ ===================================
+AXI in and out, interrupts   49.84%    470 ps       415 ps       833 - 415 - 30 = 388 ps
+Switch streams and credits   40.3%     380 ps       336 ps       833 - 336 - 30 = 467 ps
+APB                          \-        2.2 ns       2.2 ns       of 5 ns, in the pclk domain
+Scan shift                   \-        10 ns        10 ns        each scan port 2 ns
+============================ ========= ============ ============ ===================================
+
+The uncertainties (8 ps hold, 30 ps setup), the derates, the crossings' bounds of one clk period, the scan ports
+and the modes are those of ``hia``. The crossing bound follows the period and is 833 ps.
+
+What differs from hia
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL, the floorplan, the macro places, the pins, the power grid and the clock tree's structure are those of
+``hia``. The speed grade differs in its kit and in two repair settings.
+
+======================== ================================================ ===================================
+Setting                  hia                                              hia_fast
+======================== ================================================ ===================================
+Core period              943 ps                                           833 ps
+Kit                      installed ASAP7                                  kit update from synthesis on: its
+                                                                          banned masters in every dont-use
+                                                                          list, its layer RC and extraction
+                                                                          rules
+Memory hold in repair    the constraints' 8 ps and the repair's margin    20 ps target with a 14 ps routing
+                                                                          allowance, as in the ECO
+Scan enable tree         free in timing repair                            dont-touch through each repair
+Sign-off configuration   ``signoff/hia.toml``                             ``signoff/hia_fast.toml``
+Hand-off views           ``build/handoff/hia``                            ``build/handoff/hia_fast``
+======================== ================================================ ===================================
+
+The scan enable is constant in both timed modes, so the repair sees no path through its tree and may shrink
+its buffers. On the updated kit the shrunk top level missed the 320 ps slew limit after routing (run 23 in the
+runs table), so the speed grade keeps the drawn sizes. The memories have a typical view only, so their inputs
+are repaired to the 20 ps of hold at FF that the ECO gives them too.
+
+No path needed an RTL change. At placement every path met the period at SS with ideal clocks (run 22), and none
+of the 100 worst paths touches a memory, so no lever beyond the flow's own repair was used. The worst classes
+were the switch's ``sw_tx_ready`` into the transmit header send, and deep logic of one unit each in the
+transmit header send's state, the receive burst page register, the receive scheduler sums and the prefetch
+issue address.
+
+Results
+~~~~~~~
+
+The speed grade's first whole sign-off (run 26 in the runs table) passed every check but the record, which
+needs its first recorded run. Timing is at SS for setup and FF for hold with 5% derates, the clock uncertainty
+and parasitics extracted by the updated kit's rules.
+
+================================= ================ ================ ====================================
+Figure                            hia, run 20      hia_fast, run 26 Worst place in hia_fast
+================================= ================ ================ ====================================
+Core period                       943 ps           833 ps
+Setup, both modes, SS             +65.6 ps         +69.0 ps         ``sw_rx_valid`` into
+                                                                    ``u_rx_path/u_input/in_data[107]``
+Hold, both modes, FF              +7.5 ps          +10.4 ps         scan input of
+                                                                    ``u_rx_path/u_input/head_hopid[0]``
+Memory inputs, hold at FF         +7.5 ps          +36.0 ps         ``wdata_in[14]`` of ``u_stage_b1_hi``
+Clock insertion, SS / FF          223.7 / 147.7 ps 235.8 / 158.7 ps
+Clock skew, SS / FF               31.3 / 23.0 ps   27.9 / 23.8 ps
+Synthesized cells                 57,882           55,596
+Cell area                         11,773 um2       11,986 um2
+SLVT share                        2.8%             3.1%
+Power on the workload, TT         108.1 mW         120.1 mW
+Static IR drop, VDD / VSS         1.79% / 1.11%    1.94% / 1.20%    the ring manager's memory
+Throughput, transmit / receive    16.27 / 16.32    16.36 / 16.27    cycles per packet, bench
+================================= ================ ================ ====================================
+
+Synthesis at 833 ps without the banned masters gives 2,286 fewer cells than ``hia``'s netlist, and 1.4% more
+synthesized area (11,902.6 um2 against 11,736.1). Power and IR drop are estimates, because the memories have a
+typical view only.

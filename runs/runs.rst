@@ -28,10 +28,17 @@ No. Run                               Stage reached  WNS (ps) TNS (ps)  Hold(ps)
 19  ECO, frozen fill, memory hold     sign-off, part +56.4    0         +8.5     0        0      \-         014
 20  both levels, recorded, 1.1        sign-off       +65.6    0         +7.5     0        0      11,773     015
 21  release 1.1, both levels          sign-off       +65.6    0         +7.5     0        0      11,773     016
+22  hia_fast trial at 833 ps          detail place   +11.4    0         +29.8    \-       \-     11,395     017
+23  hia_fast, the flow as it stands   sign-off, part +34.7    0         +1.3     0        \-     \-         018
+24  hia_fast, memory hold in repair   GDS            +33.7    0         +9.8     0        0      \-         018
+25  hia_fast, scan enable sizes kept  GDS            +70.6    0         +10.8    0        0      \-         018
+26  whole sign-off of hia_fast        sign-off       +69.0    0         +10.4    0        0      11,986     019
 === ================================= ============== ======== ========= ======== ======== ====== ========== ==============
 
 The rows of runs 17 and 18 give the figures of ``hia``; those of ``hia_eco`` in the same runs equal run 15's.
 The rows of runs 20 and 21 give ``hia``; their ``hia_eco`` figures equal run 19's.
+Runs 22 to 26 are the speed grade ``hia_fast`` at 833 ps on the updated kit. Run 22's slack is the placement
+report's with ideal clocks, and runs 24 and 25 give the flow's own extracted report.
 
 Run 10's slack figures are the flow's own report after routing. Sign-off passed electrical and slack on that
 layout, and the run was stopped during its clocks check, before it printed figures, to start run 11, the whole
