@@ -416,6 +416,9 @@ Check                                What it measures                           
 ``check-eco-memory-hold``            at least 20 ps of hold slack at every timed      the frozen layout as signed
                                      memory input at FF in both modes, with only FF   off
                                      loaded, and a tie cell on every untimed one
+``check-pins-hia_fast``              the speed grade's abstract and pin order         ``pins_moved``: a copy of
+                                     against ``hia``'s: size, pin names and order,    ``hia``'s with one pin moved
+                                     each pin's direction, use, layer and shapes      by a track
 ==================================== ================================================ ==============================
 
 The scan shift (``scan-sim-eco``), the four-state reset run (``four-state-eco``, on the routed netlist with the
@@ -423,3 +426,9 @@ kit's cell models), the clock check with the updated extraction rules (``check-c
 (``slvt-eco``) and the floorplan check (``check-floorplan-eco``) run on the ECO as well. The floorplan check on the
 routed ECO prints starting utilization and the stitched chains as skipped, because both belong to global
 placement. The ECO's chains are checked by the scan shift through its routed netlist.
+
+The speed grade ``hia_fast`` runs the same bench, coverage and mutants in its own sign-off, with clk at 833 ps,
+and its layout takes the memory hold check (``hia_fast-check-memory-hold``), the banned master check
+(``hia_fast-check-banned``), the clock, SLVT and floorplan checks, the scan shift through its placed and routed
+netlists (``hia_fast-scan-sim``, ``hia_fast-scan-sim-final``) and the four-state reset run on its routed netlist
+(``hia_fast-four-state-final``). Their bad cases run on ``hia``, with the same scripts.
