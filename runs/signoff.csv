@@ -37,3 +37,22 @@ hia_eco,setup_slack_ns,0.056359
 hia_eco,synth_cells,68233
 hia_eco,timed_endpoints,78478
 hia_eco,wire_length_um,456125
+hia_fast,bench_rx_packet_cycles,16.27
+hia_fast,bench_short_frame_packet_cycles,18
+hia_fast,bench_short_frame_rx_packet_cycles,17.87
+hia_fast,bench_short_frame_tx_packet_cycles,18
+hia_fast,bench_tx_one_credit_packet_cycles,16.24
+hia_fast,bench_tx_packet_cycles,16.36
+hia_fast,cell_area_um2,11986.4
+hia_fast,core_area_um2,24389.6
+hia_fast,die_area_um2,24869
+hia_fast,excepted_endpoints,373
+hia_fast,exceptions,14
+hia_fast,hold_slack_ns,0.01041
+hia_fast,max_delays_ns,15.833
+hia_fast,period_ns,0.833
+hia_fast,power_mw,120.149
+hia_fast,setup_slack_ns,0.068989
+hia_fast,synth_cells,55596
+hia_fast,timed_endpoints,78478
+hia_fast,wire_length_um,451662
