@@ -33,12 +33,14 @@ No. Run                               Stage reached  WNS (ps) TNS (ps)  Hold(ps)
 24  hia_fast, memory hold in repair   GDS            +33.7    0         +9.8     0        0      \-         018
 25  hia_fast, scan enable sizes kept  GDS            +70.6    0         +10.8    0        0      \-         018
 26  whole sign-off of hia_fast        sign-off       +69.0    0         +10.4    0        0      11,986     019
+27  three levels, recorded, 1.2       sign-off       +69.0    0         +10.4    0        0      11,986     020
 === ================================= ============== ======== ========= ======== ======== ====== ========== ==============
 
 The rows of runs 17 and 18 give the figures of ``hia``; those of ``hia_eco`` in the same runs equal run 15's.
 The rows of runs 20 and 21 give ``hia``; their ``hia_eco`` figures equal run 19's.
 Runs 22 to 26 are the speed grade ``hia_fast`` at 833 ps on the updated kit. Run 22's slack is the placement
-report's with ideal clocks, and runs 24 and 25 give the flow's own extracted report.
+report's with ideal clocks, and runs 24 and 25 give the flow's own extracted report. The rows of runs 27 and 28
+give ``hia_fast``; their ``hia`` and ``hia_eco`` figures equal run 20's.
 
 Run 10's slack figures are the flow's own report after routing. Sign-off passed electrical and slack on that
 layout, and the run was stopped during its clocks check, before it printed figures, to start run 11, the whole
