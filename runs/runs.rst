@@ -34,6 +34,7 @@ No. Run                               Stage reached  WNS (ps) TNS (ps)  Hold(ps)
 25  hia_fast, scan enable sizes kept  GDS            +70.6    0         +10.8    0        0      \-         018
 26  whole sign-off of hia_fast        sign-off       +69.0    0         +10.4    0        0      11,986     019
 27  three levels, recorded, 1.2       sign-off       +69.0    0         +10.4    0        0      11,986     020
+28  release 1.2, three levels         sign-off       +69.0    0         +10.4    0        0      11,986     021
 === ================================= ============== ======== ========= ======== ======== ====== ========== ==============
 
 The rows of runs 17 and 18 give the figures of ``hia``; those of ``hia_eco`` in the same runs equal run 15's.
