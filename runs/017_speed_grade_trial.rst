@@ -8,13 +8,9 @@ estimates, and the constraints at 833 ps with port budgets of 415 ps (AXI, inter
 streams). Scan flops, the instantiated clock gates, 5% derates and 30 ps of setup uncertainty were in. No
 setting was changed against ``hia`` other than the level's.
 
-Synthesis estimated the clock met with 4 ps to spare. It gave 55,605 cells, 18,975 of them flip-flops, and
-1.5% SLVT, against 1.7% for ``hia``:
-
-.. code-block:: text
-
-   [FLOW-040] 55605 cells, 18975 of them registers, area 11902.6; the clock of 833 ps is met with 4 ps to
-              spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
+Synthesis estimated the clock met with 4 ps to spare, by its own estimate of wires, clock tree and port
+buffers. It gave 55,605 cells, 18,975 of them flip-flops, 11,902.6 um2 of cell area and 1.5% SLVT, against
+1.7% for ``hia``.
 
 Paths at placement
 ------------------
