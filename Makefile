@@ -3,8 +3,14 @@ LEVEL ?= hia
 BUILD_ROOT := build
 LEVEL_SETTINGS := levels/$(LEVEL).mk
 include $(LEVEL_SETTINGS)
-export HIA_PERIOD_PS HIA_KIT_DIR HIA_MEMORY_HOLD_PS HIA_KEEP_SCAN_ENABLE_SIZES
-RTL_FILES := $(sort $(wildcard rtl/*.v))
+export HIA_PERIOD_PS HIA_KIT_DIR HIA_MEMORY_HOLD_PS HIA_KEEP_SCAN_ENABLE_SIZES HIA_CORE_ROWS
+FROZEN_RTL := $(sort $(wildcard rtl/*.v))
+# a level with an RTL patch (HIA_RTL_PATCH in its settings) builds a copy of the frozen RTL with it applied
+ifneq ($(HIA_RTL_PATCH),)
+RTL_FILES := $(addprefix $(BUILD)/,$(FROZEN_RTL))
+else
+RTL_FILES := $(FROZEN_RTL)
+endif
 MACRO_MODELS := $(sort $(wildcard macros/*.v))
 THREADS ?= 4
 
@@ -21,6 +27,18 @@ endef
 
 $(BUILD)/stamps/rtl.sha: $(RTL_FILES) $(MACRO_MODELS) FORCE
 	$(content_stamp)
+
+# the level's RTL copy, made whole each time the frozen RTL or the patch changes
+ifneq ($(HIA_RTL_PATCH),)
+$(BUILD)/rtl/made: $(FROZEN_RTL) $(HIA_RTL_PATCH)
+	@rm -rf $(BUILD)/rtl && mkdir -p $(BUILD)/rtl
+	@cp $(FROZEN_RTL) $(BUILD)/rtl/
+	@patch --quiet --no-backup-if-mismatch -d $(BUILD) -p0 < $(HIA_RTL_PATCH) || { echo "$(HIA_RTL_PATCH) does not apply"; exit 1; }
+	@touch $@
+$(RTL_FILES): $(BUILD)/rtl/made
+.PHONY: rtl-copy
+rtl-copy: $(BUILD)/rtl/made
+endif
 
 -include tools/*.mk
 -include levels/checks.mk
@@ -61,3 +79,5 @@ slvt-final-selftest: $(PNR)/final.def
 # another level's targets from this make: make hia_fast-gds runs make LEVEL=hia_fast gds
 hia_fast-%: FORCE
 	$(MAKE) --no-print-directory LEVEL=hia_fast $*
+hia16-%: FORCE
+	$(MAKE) --no-print-directory LEVEL=hia16 $*

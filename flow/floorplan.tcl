@@ -27,9 +27,13 @@ foreach inst [$block getInsts] {
 # core of 2:1 for the starting utilization
 # Fixed at RTL freeze: the scan netlist of the frozen RTL measures 10,835.0 um2 of cells and
 # 2,349.3 um2 of memories, which at 54% give 24,415 um2, a core of 2:1 409 rows tall.
-# The sizing that gave it stays below as a figure in the log.
+# A level with its own outline gives its rows in its settings (HIA_CORE_ROWS), fixed by the same rule
+# from its own scan netlist. The sizing stays below as a figure in the log.
 set target_utilization 0.54
 set core_rows 409
+if {[info exists ::env(HIA_CORE_ROWS)] && $::env(HIA_CORE_ROWS) ne ""} {
+    set core_rows $::env(HIA_CORE_ROWS)
+}
 set sized_rows [expr {round(sqrt(($cell_area + $macro_area) / $target_utilization / 2.0) / $row_height)}]
 puts "core rows fixed at $core_rows; this netlist at 54% would give $sized_rows"
 set core_height [expr {$core_rows * $row_height}]
