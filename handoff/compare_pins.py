@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""A candidate abstract and pin order against the reference ones, for a block that must fit the same slot."""
+"""A candidate abstract and pin order against the reference ones, for a block that must fit the same slot
+or, being larger, keep the same pin sequence."""
 
 import collections
 import decimal
@@ -8,6 +9,9 @@ from decimal import Decimal
 
 SHOWN = 5
 EDGES = {"S", "E", "N", "W", "-"}
+
+# counterclockwise sense along each edge: the field that must change and its sign
+ALONG = {"S": (3, 1), "E": (4, 1), "N": (3, -1), "W": (4, -1)}
 
 failures = 0
 
@@ -217,6 +221,12 @@ def check_size(reference, candidate):
         verdict(False, "size", f"{new} for {old}")
 
 
+def note_size(reference, candidate):
+    old = "%s BY %s" % reference["size"]
+    new = "%s BY %s" % candidate["size"]
+    verdict(True, "size", f"{new} for {old}, not compared with --order-only")
+
+
 def check_names(reference, candidate):
     old = list(reference["pins"])
     new = list(candidate["pins"])
@@ -266,11 +276,29 @@ def pin_changes(old, new):
     return changes
 
 
-def check_shapes(reference, candidate):
+def layer_changes(old, new):
+    changes = []
+    for key in ("direction", "use"):
+        if old[key] != new[key]:
+            changes.append(f"{key.upper()} {new[key]} for {old[key]}")
+    if len(old["ports"]) != len(new["ports"]):
+        changes.append(f"{len(new['ports'])} PORTs for {len(old['ports'])}")
+        return changes
+    for index, (old_port, new_port) in enumerate(zip(old["ports"], new["ports"]), start=1):
+        old_layers = sorted({layer for layer, _ in old_port})
+        new_layers = sorted({layer for layer, _ in new_port})
+        port = f"port {index} " if len(old["ports"]) > 1 else ""
+        if old_layers != new_layers:
+            changes.append(f"{port}LAYER {' '.join(new_layers)} for {' '.join(old_layers)}")
+    return changes
+
+
+def check_shapes(reference, candidate, order_only):
     common = [name for name in reference["pins"] if name in candidate["pins"]]
+    compare = layer_changes if order_only else pin_changes
     problems = []
     for name in common:
-        changes = pin_changes(reference["pins"][name], candidate["pins"][name])
+        changes = compare(reference["pins"][name], candidate["pins"][name])
         if changes:
             problems.append(f"{name}: " + ", ".join(changes))
     rects = sum(len(port) for name in common for port in reference["pins"][name]["ports"])
@@ -278,6 +306,8 @@ def check_shapes(reference, candidate):
         verdict(False, "pin_shapes", f"{len(problems)} of {len(common)} shared pins differ: " + "; ".join(more(problems)))
     elif not common:
         verdict(False, "pin_shapes", "no pin in both abstracts")
+    elif order_only:
+        verdict(True, "pin_shapes", f"{len(common)} shared pins, same direction, use and layers per port")
     else:
         verdict(True, "pin_shapes", f"{len(common)} shared pins, {rects} RECTs, same direction, use and layers")
 
@@ -295,12 +325,49 @@ def check_order(reference, candidate):
         verdict(True, "pin_order", f"{len(reference)} rows in the same order")
 
 
+def against_direction(rows):
+    problems = []
+    last = {}
+    for line_number, fields, text in rows:
+        edge = fields[1]
+        field, sign = ALONG[edge]
+        if edge in last:
+            last_line, last_fields = last[edge]
+            if (fields[field] - last_fields[field]) * sign <= 0:
+                problems.append(f"line {line_number} '{text}' runs clockwise after line {last_line} on edge {edge}")
+        last[edge] = (line_number, fields)
+    return problems
+
+
+def check_sequence(reference, candidate):
+    old = [row for row in reference if row[1][1] != "-"]
+    new = [row for row in candidate if row[1][1] != "-"]
+    straps = len(candidate) - len(new)
+    problems = []
+    if not old or not new:
+        problems.append(f"{len(new)} signal rows for {len(old)}, none to compare")
+    elif len(old) != len(new):
+        problems.append(f"{len(new)} signal rows for {len(old)}")
+    for (_, old_fields, _), (line_number, new_fields, _) in zip(old, new):
+        if old_fields[:3] != new_fields[:3]:
+            problems.append(f"line {line_number} '{shown(new_fields[:3])}' for '{shown(old_fields[:3])}'")
+    problems = more(problems) + more(against_direction(new))
+    if problems:
+        verdict(False, "pin_order", "; ".join(problems))
+    else:
+        verdict(True, "pin_order", f"{len(new)} signal rows in the same order, edges and layers, counterclockwise "
+                f"along every edge; {straps} supply strap rows left out ({len(reference) - len(old)} in the reference)")
+
+
 def main():
-    if len(sys.argv) != 5:
-        print("usage: compare_pins.py REFERENCE.lef REFERENCE.pins CANDIDATE.lef CANDIDATE.pins", file=sys.stderr)
+    order_only = "--order-only" in sys.argv[1:]
+    paths = [argument for argument in sys.argv[1:] if argument != "--order-only"]
+    if len(paths) != 4 or any(path.startswith("-") for path in paths):
+        print("usage: compare_pins.py [--order-only] REFERENCE.lef REFERENCE.pins CANDIDATE.lef CANDIDATE.pins",
+              file=sys.stderr)
         print("PINS FAIL")
         return 2
-    reference_lef, reference_pins, candidate_lef, candidate_pins = sys.argv[1:]
+    reference_lef, reference_pins, candidate_lef, candidate_pins = paths
 
     try:
         reference = read_lef(reference_lef)
@@ -309,9 +376,12 @@ def main():
         for item in ("size", "pin_names", "pin_shapes"):
             verdict(False, item, str(error))
     else:
-        check_size(reference, candidate)
+        if order_only:
+            note_size(reference, candidate)
+        else:
+            check_size(reference, candidate)
         check_names(reference, candidate)
-        check_shapes(reference, candidate)
+        check_shapes(reference, candidate, order_only)
 
     try:
         reference_rows = read_pins(reference_pins)
@@ -319,7 +389,10 @@ def main():
     except InputError as error:
         verdict(False, "pin_order", str(error))
     else:
-        check_order(reference_rows, candidate_rows)
+        if order_only:
+            check_sequence(reference_rows, candidate_rows)
+        else:
+            check_order(reference_rows, candidate_rows)
 
     print("PINS FAIL" if failures else "PINS PASS")
     return 1 if failures else 0
