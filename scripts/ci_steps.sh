@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # the checks of every landing, in three lanes side by side at four threads each: the sign-off's
-# function checks, the frozen design hia with the kit update, and the speed grade hia_fast. Each
-# step's verdict is printed, lane by lane, and the script ends with a passed/failed count.
+# function checks followed by the derivative hia16, the frozen design hia with the kit update, and the
+# speed grade hia_fast. Each step's verdict is printed, lane by lane, and the script ends with a
+# passed/failed count.
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
@@ -55,14 +56,26 @@ fast_lane() {
     step "hia_fast: floorplan and scan targets" make hia_fast-check-floorplan
 }
 
-function_lane > build/ci/lane_function.log 2>&1 &
+hia16_lane() {
+    step "hia16: RTL copy with sixteen rings" make hia16-rtl-copy
+    step "hia16: sign-off lock, design and testbench" signoff_ok build/ci/hia16.log \
+        signoff run signoff/hia16.toml --only lock,design,bench -j 4 --out build/ci/hia16
+    step "hia16: flow through global placement" make hia16-flow-ci
+    step "hia16: equivalence of the placed netlist" make hia16-equivalence-placed
+    step "hia16: early sign-off of the placed layout" signoff_ok build/ci/early_hia16.log make --no-print-directory hia16-pnr-early
+    step "hia16: floorplan and scan targets" make hia16-check-floorplan
+    step "hia16: pin order check on swapped and relayered pins" make check-pins-order-selftest
+}
+
+# the derivative's lane follows the function lane, so that no more than three lanes run at once
+{ function_lane > build/ci/lane_function.log 2>&1; hia16_lane > build/ci/lane_hia16.log 2>&1; } &
 function_pid=$!
 fast_lane > build/ci/lane_hia_fast.log 2>&1 &
 fast_pid=$!
 hia_lane > build/ci/lane_hia.log 2>&1
 wait $function_pid $fast_pid
 
-for lane in function hia hia_fast; do
+for lane in function hia16 hia hia_fast; do
     echo "##### lane $lane"
     cat build/ci/lane_$lane.log
 done

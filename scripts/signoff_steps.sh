@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
-# make signoff: the three levels, each by the whole sign-off command and by the project's own checks,
+# make signoff: the four levels, each by the whole sign-off command and by the project's own checks,
 # each check followed by its bad-input case. The layouts are built first, hia with its ECO beside the
-# speed grade; then the whole runs go one at a time in one lane while the project's checks run in
-# another. Each lane's steps are printed in turn, and the script ends with a passed/failed count.
+# speed grade and the derivative; then the whole runs go one at a time in one lane while the project's
+# checks run in another. Each lane's steps are printed in turn, and the script ends with a passed/failed count.
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
@@ -59,6 +59,11 @@ fast_layout() {
     step "hia_fast: hand-off views" make -j 4 handoff-hia_fast
 }
 
+derivative_layout() {
+    step "hia16: layout" make hia16-gds
+    step "hia16: hand-off views" make -j 4 handoff-hia16
+}
+
 # the whole runs, one at a time
 whole_runs() {
     step "whole sign-off of hia, both modes" signoff_ok $logs/signoff.log \
@@ -67,6 +72,8 @@ whole_runs() {
         signoff run signoff/hia_eco.toml -j "$jobs" "${record[@]}" --out build/signoff_eco
     step "whole sign-off of hia_fast, both modes" signoff_ok $logs/signoff_fast.log \
         signoff run signoff/hia_fast.toml -j "$jobs" "${record[@]}" --out build/hia_fast/signoff_whole
+    step "whole sign-off of hia16, both modes" signoff_ok $logs/signoff_hia16.log \
+        signoff run signoff/hia16.toml -j "$jobs" "${record[@]}" --out build/hia16/signoff_whole
 }
 
 # the project's own checks
@@ -111,6 +118,17 @@ own_checks() {
     step "hia_fast: starting utilization and scan" make hia_fast-check-floorplan
     step "hia_fast: hold at the memory inputs" make hia_fast-check-memory-hold
     step "hia_fast: no banned instance" make hia_fast-check-banned
+
+    step "hia16: pin order of hia's abstract" make check-pins-hia16
+    step "hia16: pin order check on swapped and relayered pins" make check-pins-order-selftest
+    step "hia16: scan shift through every chain" make hia16-scan-sim
+    step "hia16: scan shift of the routed netlist" make hia16-scan-sim-final
+    step "hia16: four-state reset of the routed netlist" make hia16-four-state-final
+    step "hia16: clock insertion delay and skew" make hia16-check-clock
+    step "hia16: SLVT share of the final netlist" make hia16-slvt-final
+    step "hia16: starting utilization and scan" make hia16-check-floorplan
+    step "hia16: hold at the memory inputs" make hia16-check-memory-hold
+    step "hia16: no banned instance" make hia16-check-banned
 }
 
 lanes() {
@@ -127,7 +145,7 @@ lanes() {
 }
 
 rm -f $logs/lane_*.log
-lanes hia_layouts fast_layout
+lanes hia_layouts fast_layout derivative_layout
 lanes whole_runs own_checks
 
 passed=$(cat $logs/lane_*.log | grep -c -E '^=== .*: passed in ')
