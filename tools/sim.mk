@@ -135,7 +135,7 @@ mkdir -p $(1) && \
 printf '%s\n' $(BENCH_CELLS) $(MACRO_MODELS) $(2) tests/four_state/four_state_tb.sv > $(1)/files.f; \
 start=$$(date +%s); \
 $(POPPY) sim -f $(1)/files.f --top four_state_tb --timescale 1ns/1ps \
-  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) > $(1)/sim.log 2>&1; \
+  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) +rings=$(HIA_RINGS) > $(1)/sim.log 2>&1; \
 status=$$?; \
 seconds=$$(( $$(date +%s) - start )); \
 outputs=$$(grep -c -E '^[a-z_]+  (known|unknown)' $(1)/sim.log); \
