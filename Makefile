@@ -2,6 +2,8 @@
 LEVEL ?= hia
 BUILD_ROOT := build
 LEVEL_SETTINGS := levels/$(LEVEL).mk
+# the ring count of the level's RTL, which the project's simulations expect to read back
+HIA_RINGS := 12
 include $(LEVEL_SETTINGS)
 export HIA_PERIOD_PS HIA_KIT_DIR HIA_MEMORY_HOLD_PS HIA_KEEP_SCAN_ENABLE_SIZES HIA_CORE_ROWS
 FROZEN_RTL := $(sort $(wildcard rtl/*.v))

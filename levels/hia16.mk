@@ -4,6 +4,7 @@ BUILD := $(BUILD_ROOT)/hia16
 # the RTL: a copy of the frozen RTL under this level's build folder with this patch applied,
 # which sets the top's RINGS default to 16 and changes nothing else
 HIA_RTL_PATCH := levels/hia16_rtl.patch
+HIA_RINGS := 16
 # the core clock's functional period, which the constraints read and from which they derive the port budgets
 HIA_PERIOD_PS := 943
 # the kit update, written under this level's build folder; its banned masters join the dont-use list

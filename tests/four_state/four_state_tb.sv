@@ -110,6 +110,10 @@ module four_state_tb;
     // reads
     int read_failures = 0;
 
+    // the level's ring count, which CONFIG and the last receive ring's reset vector follow
+    int rings = 12;
+    initial void'($value$plusargs("rings=%d", rings));
+
     task automatic apb_read(input logic [11:0] address, input logic [31:0] mask,
                             input logic [31:0] expected);
         automatic int waits = 0;
@@ -154,11 +158,11 @@ module four_state_tb;
         join
         repeat (IDLE_CYCLES) @(posedge clk);
 
-        // ID, CONFIG, STATUS of transmit ring 0, CTRL of receive ring 11, IRQ_WIRES
+        // ID, CONFIG, STATUS of transmit ring 0, CTRL of the last receive ring, IRQ_WIRES
         apb_read(12'h400, 32'hffffffff, 32'h48494101);
-        apb_read(12'h404, 32'h0000001f, 32'd12);
+        apb_read(12'h404, 32'h0000001f, rings);
         apb_read(12'h018, 32'h00000002, 32'h00000002);
-        apb_read(12'h368, 32'h00001f00, 32'h00001b00);
+        apb_read(12'h208 + 12'(32 * (rings - 1)), 32'h00001f00, (16 + rings - 1) << 8);
         apb_read(12'h414, 32'hffffffff, 32'h00000000);
         repeat (20) @(posedge clk);
 
