@@ -2,7 +2,8 @@ Bluestem-HIA integration notes
 ==============================
 
 The block is delivered as one flat hard macro, ``hia``, for ASAP7. Each host router instantiates one copy, and
-both copies are the same layout.
+both copies are the same layout. The speed grade ``hia_fast`` fits the same slot, and the sixteen-ring derivative
+``hia16`` is a larger block with a slot of its own (sections Speed grade views and Derivative views).
 
 Clocks and resets
 -----------------
@@ -49,11 +50,24 @@ Hand-off views
 
 The views for chip integration are written from the routed DEF by OpenROAD with the kit's LEF and Liberty files.
 ``make handoff-hia`` writes those of the frozen layout to ``build/handoff/hia/``, ``make handoff-hia_eco``
-those of the kit-update ECO to ``build/handoff/hia_eco/``, and ``make handoff-hia_fast`` those of the speed grade
-to ``build/handoff/hia_fast/``, under the same file names. ``make handoff`` builds the first two, and stops with a
+those of the kit-update ECO to ``build/handoff/hia_eco/``, ``make handoff-hia_fast`` those of the speed grade
+to ``build/handoff/hia_fast/`` and ``make handoff-hia16`` those of the sixteen-ring derivative to
+``build/handoff/hia16/``, under the same file names. ``make handoff`` builds the first two, and stops with a
 message when the ECO layout has not been built. SS is 0.63 V at 100 C, FF 0.77 V at 0 C.
 The figures in this section come from ``make handoff-hia`` on the frozen layout of run 11 where they name no
 other source.
+
+Each level's views are its own. The committed abstract and pin order are those that the level's build must
+equal.
+
+========== ============= ========================== ==============================================
+Level      Design        Views                      Committed abstract and pin order
+========== ============= ========================== ==============================================
+hia        hia (frozen)  ``build/handoff/hia``      ``handoff/hia.lef``, ``handoff/hia.pins``
+hia        hia_eco (ECO) ``build/handoff/hia_eco``  ``handoff/hia.lef``, ``handoff/hia.pins``
+hia_fast   hia_fast      ``build/handoff/hia_fast`` ``handoff/hia_fast.lef``, ``handoff/hia_fast.pins``
+hia16      hia16         ``build/handoff/hia16``    ``handoff/hia16.lef``, ``handoff/hia16.pins``
+========== ============= ========================== ==============================================
 
 ============== ================================================================= ================
 File           Content                                                           Corner, mode
@@ -192,9 +206,26 @@ Integration sees two differences. Its Liberty models carry the speed grade's own
 different placement and a faster netlist, so a top must be timed again with them rather than with ``hia``'s. Its
 power on the same workload is higher, because every clocked node switches 13% more often at 1.2 GHz.
 
+Derivative views
+~~~~~~~~~~~~~~~~
+
+``hia16`` is the frozen RTL at 16 rings, laid out at 943 ps on the updated kit (specification, section
+Sixteen-ring derivative hia16). It is a different block for a different slot, with an outline of its own,
+238.68 x 119.34 um. Its abstract and pin order are committed as ``handoff/hia16.lef`` and
+``handoff/hia16.pins``, written by ``make handoff-hia16`` and proved rebuilt by the sign-off. The pins keep the
+order, edges and layers of ``hia``. ``make check-pins-hia16`` compares them with ``hia``'s by name, order, edge,
+layer and direction and leaves positions and size out, because the larger outline moves the pins.
+
+Everything else is the derivative's own and stands under ``build/handoff/hia16``: its netlist, SPEF (by the
+updated kit's rules), Liberty models (each corner written in a session of its own), SDCs (a clk of 943 ps, port
+budgets of 470 ps for AXI and interrupts and 380 ps for the switch streams) and clock figures.
+
 Software
 --------
 
 The register map and the ring protocol are in the interface document. A ring is set up while disabled (BASE,
 SIZE, HOP, MOD), then enabled, and descriptors are posted by writing TAIL. A ring is changed only while it is
 disabled and IDLE.
+
+Software reads the number of rings in each direction from CONFIG. With ``hia16`` CONFIG reads 16 and software
+may use rings 0 to 15 in each direction. With ``hia``, ``hia_eco`` and ``hia_fast`` it reads 12.

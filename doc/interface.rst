@@ -8,7 +8,7 @@ to the switch as tunneled packets. Received packets are written into the buffers
 name. Each used descriptor is written back with its status, and the block raises level interrupts.
 
 This document states what is seen at the ports and in the registers. Internal structure is in the
-specification. ``RINGS`` is the number of rings in each direction (12 in this release, read from CONFIG).
+specification. ``RINGS`` is the number of rings in each direction (12 in ``hia`` and ``hia_fast``, 16 in the derivative ``hia16``, read from CONFIG).
 
 Ports
 -----
@@ -276,6 +276,8 @@ Registers
 Addresses are byte offsets on ``apb_paddr``. Transmit ring ``n`` (0 to RINGS - 1) has its registers at
 ``0x000 + 0x20 n``, receive ring ``n`` at ``0x200 + 0x20 n``. An access to any address not listed, including rings
 from RINGS up, fails with PSLVERR.
+With RINGS = 16 (level ``hia16``) the blocks run to receive ring 15 at 0x3E0 and CONFIG reads 16. With
+RINGS = 12 (levels ``hia`` and ``hia_fast``) the addresses of rings 12 to 15 are not listed.
 
 Ring registers
 ~~~~~~~~~~~~~~

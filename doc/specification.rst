@@ -3,7 +3,7 @@ Bluestem-HIA specification
 
 Bluestem-HIA is the USB4 host interface adapter of a client application processor. It moves frames between host
 memory and one host router's switch. Software posts 16-byte descriptors on 12 transmit and 12 receive rings and
-advances each ring's tail index over APB. The block fetches descriptors in blocks, reads transmit frames over a
+advances each ring's tail index over APB (16 and 16 in the derivative ``hia16``). The block fetches descriptors in blocks, reads transmit frames over a
 128-bit AXI4 manager, cuts them into tunneled packets for the switch, reassembles received packets into host
 buffers, writes each descriptor back with its status and raises moderated interrupts on 32 level wires. The
 producer and consumer ring protocol follows the COMBOv2 network interface card thesis (DMA controller and
@@ -13,7 +13,8 @@ What is seen at the ports and registers is defined in the interface document (Bl
 document describes how the block is built and why its sizes are what they are.
 
 The design is one flat level, ``hia``, signed off on ASAP7 at the SS corner (0.63 V, 100 C) with on-chip
-variation, with hold also checked at FF.
+variation, with hold also checked at FF. The same RTL is laid out again as the speed grade ``hia_fast`` and, with
+16 rings, as the derivative ``hia16`` (sections Speed grade hia_fast and Sixteen-ring derivative hia16).
 
 Parameters and sizes
 --------------------
@@ -48,21 +49,24 @@ memories, and 18,975 of the cells are flip-flops. These are the counts of the ne
 sign-off read in run 11 of the runs table, whose size check records 57,882 cells. They replace the plan's
 estimate of about 50,000 cells and 12,000 flip-flops, which was made for 16 rings, so the planned size of the
 block is 57,882 cells. No function was removed
-and no logic was added to reach a size.
+and no logic was added to reach a size. The columns of ``hia16`` are the first synthesis of the sixteen-ring
+derivative (section Sixteen-ring derivative hia16, run 29 in the runs table), counted the same way.
 
-====================== ======= ========== =========== ===========
-Unit                   Cells   Flip-flops Per-ring    Clock gates
-                                          flip-flops
-====================== ======= ========== =========== ===========
-Ring manager           15,413  4,073      2,640       24
-Prefetcher             6,420   1,419      744         0
-Transmit segmenter     14,498  5,705      2,544       32
-Receive path           17,565  6,901      3,252       36
-AXI arbiter            2,138   687        0           0
-APB bridge, resets     506     190        0           0
-Between units          1,342   0          0           0
-Total                  57,882  18,975     9,180       92
-====================== ======= ========== =========== ===========
+====================== ======= ========== ========== ====== ======= ========== ========== ======
+\                      ``hia``, 12 rings                    ``hia16``, 16 rings
+---------------------- ------------------------------------ ------------------------------------
+Unit                   Cells   Flip-flops Per-ring   Clock  Cells   Flip-flops Per-ring   Clock
+                                          flip-flops gates                     flip-flops gates
+====================== ======= ========== ========== ====== ======= ========== ========== ======
+Ring manager           15,413  4,073      2,640      24     18,484  4,953      3,520      32
+Prefetcher             6,420   1,419      744        0      7,566   1,667      992        0
+Transmit segmenter     14,498  5,705      2,544      32     15,507  6,553      3,392      40
+Receive path           17,565  6,901      3,252      36     18,740  7,985      4,336      48
+AXI arbiter            2,138   687        0          0      2,223   687        0          0
+APB bridge, resets     506     190        0          0      506     190        0          0
+Between units          1,342   0          0          0      1,275   0          0          0
+Total                  57,882  18,975     9,180      92     64,301  22,035     12,240     120
+====================== ======= ========== ========== ====== ======= ========== ========== ======
 
 Cells are counted by instance path. They include clock gates, buffers and ties, and leave out the memories.
 The cells between units are those that synthesis placed at the top level, 1,071 of them inverters. The APB
@@ -108,6 +112,10 @@ the transmit slot states (416). The count follows
 
 which gives 18,975 at 12 rings and 22,035 at 16. The first synthesis (run 1), of the RTL before the freeze,
 measured 21,903 flip-flops at 16 rings and 18,843 at 12. The difference is 765 for each ring.
+
+The 22,035 flip-flops of ``hia16`` equal the formula at 16 rings (9,795 + 765 x 16) exactly. They replace the
+plan's estimate for the derivative of about 67,000 cells and 22,000 flip-flops, so the planned size of ``hia16`` is
+64,301 cells.
 
 Clocks and resets
 -----------------
@@ -665,3 +673,128 @@ Throughput, transmit / receive    16.27 / 16.32    16.36 / 16.27    cycles per p
 Synthesis at 833 ps without the banned masters gives 2,286 fewer cells than ``hia``'s netlist, and 1.4% more
 synthesized area (11,902.6 um2 against 11,736.1). Power and IR drop are estimates, because the memories have a
 typical view only.
+
+Sixteen-ring derivative hia16
+-----------------------------
+
+``hia16`` gives software the 16 transmit and 16 receive rings that the driver was planned for. It is the frozen
+RTL with the top's ``RINGS`` default set to 16 and nothing else changed. The build copies the frozen RTL into
+``build/hia16/rtl`` and applies one committed patch of one line, ``levels/hia16_rtl.patch``. ``rtl/`` is not
+changed, so ``hia``, ``hia_eco`` and ``hia_fast`` stay as released. The level settings stand in
+``levels/hia16.mk``, and ``make hia16-TARGET`` runs any target of the flow for it in ``build/hia16`` with the
+same stage scripts. Its sign-off configuration is ``signoff/hia16.toml`` and its design description
+``designs/hia16.json``.
+
+Period and targets
+~~~~~~~~~~~~~~~~~~
+
+The derivative runs at 943 ps on the updated kit (section Kit update) and keeps every target of ``hia``. The port
+budgets are those of section Timing budgets (470 ps for AXI and the interrupts, 380 ps for the switch streams,
+2.2 ns for APB) with the same uncertainties. The clock tree is held to 350 ps of insertion delay and 80 ps of
+skew, and at most 32% of the cells may be SLVT. Signals use M1 to M7 and the grid ends in its M8 and M9
+straps. Static IR drop is at most 3% on each rail with 3 mW for each memory, and the workload must take at
+most 17 cycles per 256-byte packet in each direction. No banned master of the kit update may appear, and every
+memory input needs 20 ps of hold slack at FF, as in the ECO and ``hia_fast``.
+
+Ring count review
+~~~~~~~~~~~~~~~~~
+
+Before the first synthesis every line of the RTL that names ``RINGS`` was read (307 lines in 18 files),
+together with the ring index, select and address signals that those lines feed. No width, counter, index or
+comparison breaks at 16. The review covered:
+
+- the 4-bit ring indices of the HopID match, of the staging bank and write address {bank, address[6:4]},
+  and of the ring fields of the drain and the writeback
+- the 5-bit select {direction, ring} of the ring manager's 32 entries
+- the register decode, where ``ring_exists`` compares a 4-bit index with the 5-bit ``RING_COUNT``, and the
+  5-bit ``RING_COUNT`` that CONFIG returns
+- the prefetcher's select ``p + 16 - RINGS``, which is ``p`` at 16
+- the prefix width of the round-robin arbiters
+- every loop, whose variables are integers
+
+The units below the top already default to 16 rings. The testbench reads the ring count from CONFIG and passed
+its twelve runs at 16 rings without a change (run 29 in the runs table), with 16.35 transmit and 16.21 receive
+cycles per packet on the workload and 17.95 and 17.73 on short frames. The patch therefore holds the one line
+only, and no row was added to the design review.
+
+Memories and registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+The nine memories are those of ``hia``, and at 16 rings every word of them is used. The ring manager's 32 words
+hold 16 transmit and 16 receive rings. The descriptor queue holds four descriptors for each of the 32 rings in
+its 2 KB, and the receive staging 256 bytes for each of the 16 receive rings in its 4 KB (256 words in two
+banks). The transmit buffer is shared by all rings. At 12 rings a quarter of the descriptor queue and of the
+staging is unused.
+
+The ring register blocks run to receive ring 15 at 0x3E0 (0x200 + 0x20 x 15), and CONFIG reads 16.
+
+Outline
+~~~~~~~
+
+The outline follows the rule of section Floorplan, a 2:1 core at 54% starting utilization of the scan netlist.
+The scan netlist is the synthesized netlist with every flip-flop counted at the area of its scan twin, as the
+floorplan stage measures it. For ``hia16`` it measures 12,746.2 um2 of cells and 2,349.3 um2 of memories,
+15,095.5 um2 in all, which at 54% needs 27,955 um2. A 2:1 core of that area is 118.23 um tall, which rounds to
+438 rows. The die keeps the margins of ``hia``, 1.08 um at each side and 0.54 um at top and bottom.
+
+=================== ============================ ============================
+Figure              hia                          hia16
+=================== ============================ ============================
+Core rows           409                          438
+Core                220.86 x 110.43 um           236.52 x 118.26 um (27,970.9 um2)
+Die                 223.02 x 111.51 um           238.68 x 119.34 um (28,484.1 um2)
+Starting            54.1%                        54.0%
+utilization
+=================== ============================ ============================
+
+The plan estimated 435 rows and about 28,100 um2. The first floorplan was run at 435 rows, and its measurement
+gave 438, which is now fixed as ``HIA_CORE_ROWS`` in the level settings. ``flow/floorplan.tcl`` takes 409 rows
+where a level gives none.
+
+Floorplan and pins
+~~~~~~~~~~~~~~~~~~
+
+``flow/floorplan.tcl`` is the same for every level and places everything from the core's edges by the rules of
+``hia``, so the arrangement is that of ``hia``, scaled to the larger core. Clock and reset enter at the west end
+of the south edge, AXI is on the east edge and the switch streams on the east half of the north edge. APB and
+the interrupts are on the south edge around the ring manager's memory, and the scan ports on the west edge with
+chain i's pair in the middle of its band.
+
+The eight 128x64 memories stand in two tiers of four against the east edge, with an 18 um east strip,
+16.74 um channels and a 13.5 um gap between the tiers. They keep the orientations of ``hia``. The upper tier
+is R0, and in the lower tier staging bank 1 is R0 and bank 0 MY, so that the two banks face each other. The
+ring manager's memory stands west of the lower tier, R0. The per-ring state of the ring manager is left to the
+placer, which puts it in the west half as in ``hia``.
+
+The pin order (port, edge, layer, counterclockwise) is that of ``hia``. ``make check-pins-hia16`` compares the
+derivative's abstract and pin order with the committed ones of ``hia`` by name, order, edge, layer and
+direction, and leaves positions and size out (``--order-only``). It passes on the 893 signal pins.
+
+Placement trial
+~~~~~~~~~~~~~~~
+
+At placement (run 29) the worst setup slack was +58.1 ps at SS with ideal clocks, utilization 55.6% after
+placement repair and the SLVT share 1.7%. Every path met the period, so no threshold-voltage, sizing, placement
+or RTL change was needed. ``make hia16-path-classes`` sorts the 100 worst endpoints into the following classes.
+
+================================ ================================================= ===========
+Class                            Endpoints                                         Worst slack
+================================ ================================================= ===========
+Prefetch issue, AXI read address ``ar_addr_q``, logic depth 20 to 22               +58.4 ps
+Transmit header send             ``run_head``                                      +72.1 ps
+Switch ready into transmit send  the transmit send counters, from ``sw_tx_ready``  +80.0 ps
+Receive burst                    ``page_q``                                        +91.3 ps
+Receive scheduler                ``addr_up_q``                                     +100.4 ps
+AXI write slice                  43 endpoints from ``axi_wready``                  +101.0 ps
+Transmit scheduler               ``pick_ring``                                     +103.6 ps
+================================ ================================================= ===========
+
+Of the classes that the plan expected to grow with the ring count, the per-ring multiplexers in front of the
+AXI request (the prefetch read address) are the worst. The round-robin picker ``pick_ring`` is at +103.6 ps,
+and neither the HopID match nor the ring-select broadcast is among the 100 worst endpoints.
+
+Results
+~~~~~~~
+
+``hia16`` is at its first full pass and not yet signed off, and that pass is recorded in run 30 in the runs
+table with its figures in the README, section Targets and results.
