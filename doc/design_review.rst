@@ -104,3 +104,28 @@ The first review also found sound, by working them through: the widths (46-bit r
 256 staging words, 128 buffer words, 32 wires with 5-bit vectors), the pin counts per edge against the M4 and M5
 tracks, the receive latencies, the single-cycle HopID match, the port budgets around the memory read paths, and the
 order of data response, writeback response and interrupt.
+
+Sixteen-ring derivative
+-----------------------
+
+The plan's section on the derivative ``hia16`` was reviewed in one round against the budgets and at the limits of
+16 rings. It showed no high or medium fault, and one low one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - D13
+     - low
+     - The insertion delay baseline of 223.7 ps plus 10 ps for the larger outline is the installed kit's, while the derivative is on the updated kit, where the same tree reads 230.4 ps in ``hia``'s outline and 235.8 ps in the speed grade. The expected figure is 240 to 246 ps, not 234. No limit is broken.
+     - Baseline restated as the updated kit's figure.
+     - ``make hia16-check-clock`` on the derivative's routed tree at SS and FF (run 30): 245.0 ps and 159.8 ps of insertion delay, 37.3 ps and 26.4 ps of skew.
+
+The RTL's every use of ``RINGS`` was read before the derivative's first synthesis, and the testbench ran all twelve
+runs at 16 rings (specification, section Sixteen-ring derivative hia16). Neither showed a fault, so the
+derivative's patch holds only the ring count and no row was added for it.

@@ -359,11 +359,18 @@ cycles with known data, PSLVERR low and the value below.
 Address Register                            Expected
 ======= =================================== ===========================
 0x400   ID                                  0x48494101
-0x404   CONFIG                              RINGS = 12 in bits 4:0
+0x404   CONFIG                              RINGS in bits 4:0
 0x018   STATUS of transmit ring 0           IDLE set
-0x368   CTRL of receive ring 11             VECTOR = 27
+0x368   CTRL of the last receive ring       VECTOR = 16 + RINGS - 1
+        (0x3E8 at 16 rings)
 0x414   IRQ_WIRES                           0
 ======= =================================== ===========================
+
+The ring count comes from the plusarg ``+rings`` (12 where none is given), which the make passes from the
+level's ``HIA_RINGS``: 12 for ``hia`` and ``hia_fast``, 16 for ``hia16``. At 12 the reads are 0x0C and 27 at
+0x368. Before the count was passed, the run on ``hia16``'s routed netlist failed on CONFIG (0x10 read,
+0x0C expected), and ``hia``'s RTL run with ``+rings=16`` fails on both CONFIG and the CTRL read at 0x3E8, which
+answers with PSLVERR because ring 15 does not exist there.
 
 BASE_LO and BASE_HI are not read, because they are held in the ring manager's memory and have no reset value.
 ``make four-state`` prints one line per output and per read, and takes about a second.
@@ -419,6 +426,10 @@ Check                                What it measures                           
 ``check-pins-hia_fast``              the speed grade's abstract and pin order         ``pins_moved``: a copy of
                                      against ``hia``'s: size, pin names and order,    ``hia``'s with one pin moved
                                      each pin's direction, use, layer and shapes      by a track
+``check-pins-hia16``                 the derivative's abstract and pin order against  ``pins_swapped``: two
+                                     ``hia``'s by name, order, edge, layer and        neighbouring pins' names
+                                     direction along each edge, positions and size    traded; ``pins_layer``: one
+                                     left out (``--order-only``)                      pin moved from M4 to M5
 ==================================== ================================================ ==============================
 
 The scan shift (``scan-sim-eco``), the four-state reset run (``four-state-eco``, on the routed netlist with the
@@ -432,3 +443,8 @@ and its layout takes the memory hold check (``hia_fast-check-memory-hold``), the
 (``hia_fast-check-banned``), the clock, SLVT and floorplan checks, the scan shift through its placed and routed
 netlists (``hia_fast-scan-sim``, ``hia_fast-scan-sim-final``) and the four-state reset run on its routed netlist
 (``hia_fast-four-state-final``). Their bad cases run on ``hia``, with the same scripts.
+
+The derivative ``hia16`` runs the same bench, coverage and mutants in its own sign-off at 16 rings, and its layout
+takes the same checks as the speed grade's under ``hia16-`` names, with the four-state reset run expecting 16
+rings. The pin order check's bad cases run on copies of ``hia``'s committed abstract and pin order
+(``make check-pins-order-selftest``).
