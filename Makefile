@@ -5,7 +5,7 @@ LEVEL_SETTINGS := levels/$(LEVEL).mk
 # the ring count of the level's RTL, which the project's simulations expect to read back
 HIA_RINGS := 12
 include $(LEVEL_SETTINGS)
-export HIA_PERIOD_PS HIA_KIT_DIR HIA_MEMORY_HOLD_PS HIA_KEEP_SCAN_ENABLE_SIZES HIA_CORE_ROWS
+export HIA_PERIOD_PS HIA_KIT_DIR HIA_MEMORY_HOLD_PS HIA_PORT_HOLD_PS HIA_KEEP_SCAN_ENABLE_SIZES HIA_CORE_ROWS
 FROZEN_RTL := $(sort $(wildcard rtl/*.v))
 # a level with an RTL patch (HIA_RTL_PATCH in its settings) builds a copy of the frozen RTL with it applied
 ifneq ($(HIA_RTL_PATCH),)

@@ -351,21 +351,86 @@ if {[info exists ::env(HIA_MEMORY_HOLD_PS)]} {
     set level_memory_hold $::env(HIA_MEMORY_HOLD_PS)
 }
 
+# The level's hold target in ps at the registers behind input ports (HIA_PORT_HOLD_PS), or empty. Their
+# data leaves the port at the budget's reference, the mean register arrival, so a capture clock later than
+# the mean and the routed wires eat the repair's margin; these clock pins take the target in its place.
+set level_port_hold ""
+if {[info exists ::env(HIA_PORT_HOLD_PS)]} {
+    set level_port_hold $::env(HIA_PORT_HOLD_PS)
+}
+
+# clock pins of the registers that the data inputs reach, through buffers and logic; clock gates and
+# macros stop the walk, and the clocks, resets and the constant test controls are left out
+proc port_register_clock_pins {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni {clk pclk rst_n presetn scan_en test_mode}} {
+            lappend nets [$bterm getNet]
+        }
+    }
+    set seen [dict create]
+    set names {}
+    while {$nets ne {}} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || [dict exists $seen [$inst getName]]} {
+                    continue
+                }
+                dict set seen [$inst getName] 1
+                set master [$inst getMaster]
+                if {[$master isBlock] || [string match ICG* [$master getName]]} {
+                    continue
+                }
+                if {[is_flop $inst]} {
+                    lappend names [string map {\\ {}} [$inst getName]]/CLK
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return [get_pins $names]
+}
+
 proc repair_hold {} {
-    global hold_margin level_memory_hold constraints_hold_uncertainty memory_hold_allowance
-    if {$level_memory_hold eq ""} {
+    global hold_margin level_memory_hold level_port_hold constraints_hold_uncertainty memory_hold_allowance
+    if {$level_memory_hold eq "" && $level_port_hold eq ""} {
         repair_timing -hold -hold_margin $hold_margin
         return
     }
     set uncertainty [expr {$constraints_hold_uncertainty + $level_memory_hold + $memory_hold_allowance - $hold_margin}]
+    set port_pins {}
+    if {$level_port_hold ne ""} {
+        set port_pins [port_register_clock_pins]
+        set port_uncertainty [expr {$constraints_hold_uncertainty + $level_port_hold - $hold_margin}]
+        puts "port hold target $level_port_hold ps at [llength $port_pins] register clock pins"
+    }
     foreach mode {func shift} {
         set_mode $mode
-        set_clock_uncertainty -hold $uncertainty [get_pins [memory_clock_pins]]
+        if {$level_memory_hold ne ""} {
+            set_clock_uncertainty -hold $uncertainty [get_pins [memory_clock_pins]]
+        }
+        if {$port_pins ne {}} {
+            set_clock_uncertainty -hold $port_uncertainty $port_pins
+        }
     }
     repair_timing -hold -hold_margin $hold_margin
     foreach mode {func shift} {
         set_mode $mode
-        set_clock_uncertainty -hold $constraints_hold_uncertainty [get_pins [memory_clock_pins]]
+        if {$level_memory_hold ne ""} {
+            set_clock_uncertainty -hold $constraints_hold_uncertainty [get_pins [memory_clock_pins]]
+        }
+        if {$port_pins ne {}} {
+            set_clock_uncertainty -hold $constraints_hold_uncertainty $port_pins
+        }
     }
 }
 

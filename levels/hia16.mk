@@ -15,5 +15,8 @@ HIA_KIT_DIR := $(BUILD)/kit
 HIA_CORE_ROWS := 438
 # every memory input repaired to this much hold slack at FF, since the memories have a typical view only
 HIA_MEMORY_HOLD_PS := 20
+# the registers behind input ports repaired to this much hold slack instead of the flow's 12 ps margin:
+# in the first full pass detailed routing left 3.9 to 7.4 ps on five of them
+HIA_PORT_HOLD_PS := 20
 # scan enable buffers kept at their drawn sizes through timing repair, as in hia_fast
 HIA_KEEP_SCAN_ENABLE_SIZES := 1
