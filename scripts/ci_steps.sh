@@ -57,7 +57,7 @@ fast_lane() {
 }
 
 hia16_lane() {
-    step "hia16: RTL copy with sixteen rings" make hia16-rtl-copy
+    step "hia16: RTL copy with sixteen rings, and the kit update" make hia16-rtl-copy hia16-kit
     step "hia16: sign-off lock, design and testbench" signoff_ok build/ci/hia16.log \
         signoff run signoff/hia16.toml --only lock,design,bench -j 4 --out build/ci/hia16
     step "hia16: flow through global placement" make hia16-flow-ci
