@@ -793,8 +793,42 @@ Of the classes that the plan expected to grow with the ring count, the per-ring 
 AXI request (the prefetch read address) are the worst. The round-robin picker ``pick_ring`` is at +103.6 ps,
 and neither the HopID match nor the ring-select broadcast is among the 100 worst endpoints.
 
+Repair settings
+~~~~~~~~~~~~~~~
+
+The derivative takes the speed grade's two repair settings: every memory input is repaired to 20 ps of hold at
+FF, and the scan enable tree keeps its drawn buffer sizes through timing repair. A third setting is its own. The
+first full pass (run 30) left +3.9 ps of hold at FF on five registers behind input ports, whose data leaves the
+port at the budget's reference, the mean register arrival, while their capture clock arrives up to 16.5 ps
+later. Hold repair therefore aims at 20 ps at the 797 registers that the data inputs reach through buffers and
+logic (``HIA_PORT_HOLD_PS`` in the level settings), in place of the flow's 12 ps margin, which lifted the worst
+hold to +9.0 ps (run 31).
+
 Results
 ~~~~~~~
 
-``hia16`` is at its first full pass and not yet signed off, and that pass is recorded in run 30 in the runs
-table with its figures in the README, section Targets and results.
+``hia16`` is at its first full pass and not yet signed off. Its first whole sign-off (run 30 in the runs table)
+passed every check but the record, which needs its first recorded run. Timing is at SS for setup and FF for
+hold with 5% derates, the clock uncertainty and parasitics extracted by the updated kit's rules.
+
+================================= ================ ================ ====================================
+Figure                            hia, run 20      hia16, run 30    Worst place in hia16
+================================= ================ ================ ====================================
+Setup, both modes, SS             +65.6 ps         +78.0 ps
+Hold, both modes, FF              +7.5 ps          +3.9 ps          ``axi_rid[1]`` into
+                                                                    ``u_axi_arb/r_id_q[1]``
+Memory inputs, hold at FF         +7.5 ps          +29.7 ps         ``raddr_in[4]`` of ``u_buf_hi``
+Clock insertion, SS / FF          223.7 / 147.7 ps 245.0 / 159.8 ps
+Clock skew, SS / FF               31.3 / 23.0 ps   37.3 / 26.4 ps
+Synthesized cells                 57,882           64,301
+Cell area, routed                 11,773 um2       13,942 um2
+SLVT share                        2.8%             3.2%
+Power on the workload, TT         108.1 mW         110.9 mW
+Static IR drop, VDD / VSS         1.79% / 1.11%    1.28% / 1.24%
+Throughput, transmit / receive    16.27 / 16.32    16.35 / 16.21    cycles per packet, bench
+================================= ================ ================ ====================================
+
+Insertion delay is 245.0 ps at SS, at the top of the 240 to 246 ps that the updated kit and the larger outline
+were expected to give, and 105 ps under the limit. Hold at FF is thinnest at five registers behind input ports,
+whose capture clock arrives up to 16.5 ps after the ports' reference, the mean register arrival. Power and IR drop
+are estimates, because the memories have a typical view only.
