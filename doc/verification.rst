@@ -285,6 +285,10 @@ stand. Both mutants therefore stay listed as survivors with the argument above. 
 clock-gate enable: one extra edge of a stopped ring's buffer state for each late descriptor, which costs
 dynamic power only, and the specification states no enable condition for that gate.
 
+The sign-off of ``hia16`` draws its mutants from the RTL copy at 16 rings, and the same two survive there
+(run 30): its mutant 16 is the change of mutant 15 above, on the ``run`` bit of receive ring 2, and its mutant
+107 is the reset condition of the descriptor queue's writes. 29 of 30 and 19 of 20 are caught, as in ``hia``.
+
 Scan and reset checks
 ---------------------
 
@@ -446,5 +450,8 @@ netlists (``hia_fast-scan-sim``, ``hia_fast-scan-sim-final``) and the four-state
 
 The derivative ``hia16`` runs the same bench, coverage and mutants in its own sign-off at 16 rings, and its layout
 takes the same checks as the speed grade's under ``hia16-`` names, with the four-state reset run expecting 16
-rings. The pin order check's bad cases run on copies of ``hia``'s committed abstract and pin order
+rings. The floorplan check of every level also counts the ring manager's per-ring cells in the west half of the
+die, which must hold 90% of them (``ring_state``). At global placement ``hia`` has 6,864 of 6,864 there and
+``hia16`` 9,141 of 9,141. Its bad case, ``floorplan_ring_state_east``, moves every one of them into the east half
+and must fail on ``ring_state``. The pin order check's bad cases run on copies of ``hia``'s committed abstract and pin order
 (``make check-pins-order-selftest``).

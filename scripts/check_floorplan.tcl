@@ -278,6 +278,28 @@ check macros {
         [expr {$wrong eq {} ? "$faced of [llength $macros] macros upright with pins toward their logic" : [join $wrong "; "]}]
 }
 
+# per-ring state of the ring manager in the west half, away from the memories in the east
+check ring_state {
+    set count 0
+    set west 0
+    set middle [expr {([$die xMin] + [$die xMax]) / 2.0}]
+    foreach inst $cells {
+        if {[string match {u_ring_mgr/ring\[*} [string map {\\ {}} [$inst getName]]]} {
+            incr count
+            set box [$inst getBBox]
+            if {([$box xMin] + [$box xMax]) / 2.0 < $middle} {
+                incr west
+            }
+        }
+    }
+    if {$count == 0} {
+        error "no per-ring cell of the ring manager"
+    }
+    set share [expr {100.0 * $west / $count}]
+    verdict ring_state [expr {$share >= 90.0}] \
+        [format "%d of %d per-ring cells of the ring manager in the west half (%.1f%%, 90%% or more)" $west $count $share]
+}
+
 # chains from the chain file, traced through the layout's nets
 proc qn_net {inst} {
     return [[$inst findITerm QN] getNet]
