@@ -38,6 +38,7 @@ No. Run                               Stage reached  WNS (ps) TNS (ps)  Hold(ps)
 29  hia16 trial, 16 rings, 438 rows   detail place   +58.1    0         +29.8    \-       \-     13,206     022
 30  hia16 first full pass             sign-off       +78.0    0         +3.9     0        0      13,942     023
 31  hia16, port registers' hold 20 ps sign-off, part +69.6    0         +9.0     0        \-     \-         024
+32  make signoff, four levels         sign-off       +69.6    0         +9.0     0        0      13,957     025
 === ================================= ============== ======== ========= ======== ======== ====== ========== ==============
 
 The rows of runs 17 and 18 give the figures of ``hia``; those of ``hia_eco`` in the same runs equal run 15's.
@@ -48,6 +49,7 @@ give ``hia_fast``; their ``hia`` and ``hia_eco`` figures equal run 20's.
 Runs 29 and 30 are the sixteen-ring derivative ``hia16`` at 943 ps on the updated kit. Run 29's slack is the
 placement report's with ideal clocks. Run 30's whole sign-off passed every check but ``record``, which has no
 row for the derivative yet. Run 31 ran the sign-off's ``slack`` check alone.
+Run 32's row gives ``hia16``; its ``hia``, ``hia_eco`` and ``hia_fast`` figures equal run 27's.
 
 Run 10's slack figures are the flow's own report after routing. Sign-off passed electrical and slack on that
 layout, and the run was stopped during its clocks check, before it printed figures, to start run 11, the whole
