@@ -791,7 +791,10 @@ Transmit scheduler               ``pick_ring``                                  
 
 Of the classes that the plan expected to grow with the ring count, the per-ring multiplexers in front of the
 AXI request (the prefetch read address) are the worst. The round-robin picker ``pick_ring`` is at +103.6 ps,
-and neither the HopID match nor the ring-select broadcast is among the 100 worst endpoints.
+and neither the HopID match nor the ring-select broadcast is among the 100 worst endpoints. A report of the
+3,000 worst endpoints from the same stage puts the HopID match (``u_input/keep``) at +142.3 ps, the staging
+write position (``u_stage/pos_q``) at +145.4 ps and the ring-select broadcast into the credit counters at
++140.4 ps.
 
 Repair settings
 ~~~~~~~~~~~~~~~
@@ -808,27 +811,27 @@ Results
 ~~~~~~~
 
 ``hia16`` is at its first full pass and not yet signed off. Its first whole sign-off (run 30 in the runs table)
-passed every check but the record, which needs its first recorded run. Timing is at SS for setup and FF for
-hold with 5% derates, the clock uncertainty and parasitics extracted by the updated kit's rules.
+passed every check but the record, which needs its first recorded run, and so did the whole sign-off of the
+layout with the port registers' hold target (run 32), whose figures are below. Timing is at SS for setup and FF
+for hold with 5% derates, the clock uncertainty and parasitics extracted by the updated kit's rules.
 
 ================================= ================ ================ ====================================
-Figure                            hia, run 20      hia16, run 30    Worst place in hia16
+Figure                            hia, run 20      hia16, run 32    Worst place in hia16
 ================================= ================ ================ ====================================
-Setup, both modes, SS             +65.6 ps         +78.0 ps
-Hold, both modes, FF              +7.5 ps          +3.9 ps          ``axi_rid[1]`` into
-                                                                    ``u_axi_arb/r_id_q[1]``
-Memory inputs, hold at FF         +7.5 ps          +29.7 ps         ``raddr_in[4]`` of ``u_buf_hi``
-Clock insertion, SS / FF          223.7 / 147.7 ps 245.0 / 159.8 ps
-Clock skew, SS / FF               31.3 / 23.0 ps   37.3 / 26.4 ps
+Setup, both modes, SS             +65.6 ps         +69.6 ps
+Hold, both modes, FF              +7.5 ps          +9.0 ps          scan input of
+                                                                    ``u_tx_seg/u_buf_lo/rd_data_q[12]``
+Memory inputs, hold at FF         +7.5 ps          +32.3 ps         ``wdata_in[19]`` of ``u_desc_hi``
+Clock insertion, SS / FF          223.7 / 147.7 ps 245.6 / 160.2 ps
+Clock skew, SS / FF               31.3 / 23.0 ps   38.5 / 26.5 ps
 Synthesized cells                 57,882           64,301
-Cell area, routed                 11,773 um2       13,942 um2
+Cell area, routed                 11,773 um2       13,957 um2
 SLVT share                        2.8%             3.2%
 Power on the workload, TT         108.1 mW         110.9 mW
 Static IR drop, VDD / VSS         1.79% / 1.11%    1.28% / 1.24%
 Throughput, transmit / receive    16.27 / 16.32    16.35 / 16.21    cycles per packet, bench
 ================================= ================ ================ ====================================
 
-Insertion delay is 245.0 ps at SS, at the top of the 240 to 246 ps that the updated kit and the larger outline
-were expected to give, and 105 ps under the limit. Hold at FF is thinnest at five registers behind input ports,
-whose capture clock arrives up to 16.5 ps after the ports' reference, the mean register arrival. Power and IR drop
-are estimates, because the memories have a typical view only.
+Insertion delay is 245.6 ps at SS, at the top of the 240 to 246 ps that the updated kit and the larger outline
+were expected to give, and 104 ps under the limit. Power and IR drop are estimates, because the memories have a
+typical view only.
