@@ -177,7 +177,7 @@ and the `signoff` command, which is the project's sign-off. rumur is needed only
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the checks of every landing, as CI runs them, in three lanes side by side, the derivative's after the function checks (20 minutes for `.ci/run` on a clean clone of `db87d43` with an empty HOME, 22 of 22 steps passed) |
+| `make ci` | The test command: the checks of every landing, as CI runs them, in three lanes side by side, the derivative's after the function checks (19 minutes for `.ci/run` on a clean clone of `dd5e9f4` with an empty HOME, 22 of 22 steps passed) |
 | `make bench` | Builds the testbench in Verilator and runs all twelve runs |
 | `make synth` | Synthesis to `build/synth/hia.v`, with cell counts by unit |
 | `make gds` | Every layout stage from the floorplan to `build/pnr/final.gds` |
