@@ -58,16 +58,17 @@ The figures in this section come from ``make handoff-hia`` on the frozen layout 
 other source.
 
 Each level's views are its own. The committed abstract and pin order are those that the level's build must
-equal.
+equal. The kit update is the one that ``make kit`` writes to ``build/kit`` (specification, section Kit update),
+with its banned masters, layer RC and extraction rules.
 
-========== ============= ========================== ==============================================
-Level      Design        Views                      Committed abstract and pin order
-========== ============= ========================== ==============================================
-hia        hia (frozen)  ``build/handoff/hia``      ``handoff/hia.lef``, ``handoff/hia.pins``
-hia        hia_eco (ECO) ``build/handoff/hia_eco``  ``handoff/hia.lef``, ``handoff/hia.pins``
-hia_fast   hia_fast      ``build/handoff/hia_fast`` ``handoff/hia_fast.lef``, ``handoff/hia_fast.pins``
-hia16      hia16         ``build/handoff/hia16``    ``handoff/hia16.lef``, ``handoff/hia16.pins``
-========== ============= ========================== ==============================================
+========== ============= =============== ========================== ==============================================
+Level      Design        Kit             Views                      Committed abstract and pin order
+========== ============= =============== ========================== ==============================================
+hia        hia (frozen)  as installed    ``build/handoff/hia``      ``handoff/hia.lef``, ``handoff/hia.pins``
+hia        hia_eco (ECO) kit update      ``build/handoff/hia_eco``  ``handoff/hia.lef``, ``handoff/hia.pins``
+hia_fast   hia_fast      kit update      ``build/handoff/hia_fast`` ``handoff/hia_fast.lef``, ``handoff/hia_fast.pins``
+hia16      hia16         kit update      ``build/handoff/hia16``    ``handoff/hia16.lef``, ``handoff/hia16.pins``
+========== ============= =============== ========================== ==============================================
 
 ============== ================================================================= ================
 File           Content                                                           Corner, mode
@@ -110,14 +111,16 @@ Clock   Design    SS, driver    SS, pin       FF, driver    FF, pin
 clk     hia       194.9 ps      184.4 ps      125.7 ps      120.8 ps
 clk     hia_eco   201.0 ps      190.3 ps      129.4 ps      124.4 ps
 clk     hia_fast  209.8 ps      201.1 ps      136.3 ps      132.1 ps
+clk     hia16     210.6 ps      201.9 ps      136.9 ps      132.8 ps
 pclk    hia       50.6 ps       37.8 ps       31.2 ps       25.4 ps
 pclk    hia_eco   51.5 ps       38.3 ps       31.6 ps       25.7 ps
 pclk    hia_fast  49.3 ps       38.2 ps       30.6 ps       25.6 ps
+pclk    hia16     52.9 ps       42.9 ps       33.3 ps       28.6 ps
 ======= ========= ============= ============= ============= =============
 
-The figures are those of ``hia_clock.txt``, over 18,878 clk and 97 pclk registers, from ``make handoff-hia`` on
-the layout of run 11, ``make handoff-hia_eco`` on the ECO of run 20 and ``make handoff-hia_fast`` on the speed
-grade of run 26. The ECO's clock arrives about 6 ps later
+The figures are those of ``hia_clock.txt``, over 18,878 clk and 97 pclk registers (21,938 clk registers in
+``hia16``), from ``make handoff-hia`` on the layout of run 11, ``make handoff-hia_eco`` on the ECO of run 20,
+``make handoff-hia_fast`` on the speed grade of run 26 and ``make handoff-hia16`` on the derivative of run 33. The ECO's clock arrives about 6 ps later
 at SS and 4 ps later at FF, from the kit update's wire capacitance on an unchanged tree.
 
 Hold at the memories
