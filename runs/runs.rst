@@ -39,6 +39,9 @@ No. Run                               Stage reached  WNS (ps) TNS (ps)  Hold(ps)
 30  hia16 first full pass             sign-off       +78.0    0         +3.9     0        0      13,942     023
 31  hia16, port registers' hold 20 ps sign-off, part +69.6    0         +9.0     0        \-     \-         024
 32  make signoff, four levels         sign-off       +69.6    0         +9.0     0        0      13,957     025
+33  four levels, recorded, cut off    sign-off, part \-       \-        \-       \-       \-     \-         \-
+34  four levels, recorded, cut off    not known      \-       \-        \-       \-       \-     \-         \-
+35  four levels, recorded, 1.3        sign-off       +69.6    0         +9.0     0        0      13,957     026
 === ================================= ============== ======== ========= ======== ======== ====== ========== ==============
 
 The rows of runs 17 and 18 give the figures of ``hia``; those of ``hia_eco`` in the same runs equal run 15's.
@@ -50,6 +53,11 @@ Runs 29 and 30 are the sixteen-ring derivative ``hia16`` at 943 ps on the update
 placement report's with ideal clocks. Run 30's whole sign-off passed every check but ``record``, which has no
 row for the derivative yet. Run 31 ran the sign-off's ``slack`` check alone.
 Run 32's row gives ``hia16``; its ``hia``, ``hia_eco`` and ``hia_fast`` figures equal run 27's.
+Runs 33 and 34 were ``SIGNOFF_RECORD=1 make signoff`` on clean clones of ``13b3fb0`` and ``68ecb8c``. Each
+was cut off when its machine was shut down, run 33 during the whole sign-off of ``hia16`` after the three
+earlier levels had passed theirs, run 34 at a stage not known, and their logs and build folders were lost with
+the machines. Neither wrote the record. Run 35 repeated run 34 at the same commit.
+Run 35's row gives ``hia16``; its ``hia``, ``hia_eco`` and ``hia_fast`` figures equal run 27's.
 
 Run 10's slack figures are the flow's own report after routing. Sign-off passed electrical and slack on that
 layout, and the run was stopped during its clocks check, before it printed figures, to start run 11, the whole

@@ -18,6 +18,25 @@ hia,setup_slack_ns,0.065565
 hia,synth_cells,57882
 hia,timed_endpoints,78478
 hia,wire_length_um,450157
+hia16,bench_rx_packet_cycles,16.21
+hia16,bench_short_frame_packet_cycles,17.95
+hia16,bench_short_frame_rx_packet_cycles,17.73
+hia16,bench_short_frame_tx_packet_cycles,17.95
+hia16,bench_tx_one_credit_packet_cycles,16.33
+hia16,bench_tx_packet_cycles,16.35
+hia16,cell_area_um2,13957.5
+hia16,core_area_um2,27970.9
+hia16,die_area_um2,28484.1
+hia16,excepted_endpoints,375
+hia16,exceptions,14
+hia16,hold_slack_ns,0.009004
+hia16,max_delays_ns,15.943
+hia16,period_ns,0.943
+hia16,power_mw,110.937
+hia16,setup_slack_ns,0.069592
+hia16,synth_cells,64301
+hia16,timed_endpoints,90775
+hia16,wire_length_um,530626
 hia_eco,bench_rx_packet_cycles,16.32
 hia_eco,bench_short_frame_packet_cycles,18.02
 hia_eco,bench_short_frame_rx_packet_cycles,17.87
