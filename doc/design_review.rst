@@ -124,7 +124,7 @@ The plan's section on the derivative ``hia16`` was reviewed in one round against
      - low
      - The insertion delay baseline of 223.7 ps plus 10 ps for the larger outline is the installed kit's, while the derivative is on the updated kit, where the same tree reads 230.4 ps in ``hia``'s outline and 235.8 ps in the speed grade. The expected figure is 240 to 246 ps, not 234. No limit is broken.
      - Baseline restated as the updated kit's figure.
-     - ``make hia16-check-clock`` on the derivative's routed tree at SS and FF: 245.0 ps and 159.8 ps of insertion delay, 37.3 ps and 26.4 ps of skew (run 30); 245.6 ps and 160.2 ps, 38.5 ps and 26.5 ps (run 32).
+     - ``make hia16-check-clock`` on the derivative's routed tree at SS and FF: 245.0 ps and 159.8 ps of insertion delay, 37.3 ps and 26.4 ps of skew (run 30); 245.6 ps and 160.2 ps, 38.5 ps and 26.5 ps (run 32, and again in the recorded run 35).
 
 The RTL's every use of ``RINGS`` was read before the derivative's first synthesis, and the testbench ran all twelve
 runs at 16 rings (specification, section Sixteen-ring derivative hia16). Neither showed a fault, so the

@@ -120,8 +120,9 @@ pclk    hia16     52.9 ps       42.9 ps       33.3 ps       28.6 ps
 
 The figures are those of ``hia_clock.txt``, over 18,878 clk and 97 pclk registers (21,938 clk registers in
 ``hia16``), from ``make handoff-hia`` on the layout of run 11, ``make handoff-hia_eco`` on the ECO of run 20,
-``make handoff-hia_fast`` on the speed grade of run 26 and ``make handoff-hia16`` on the derivative of run 33. The ECO's clock arrives about 6 ps later
-at SS and 4 ps later at FF, from the kit update's wire capacitance on an unchanged tree.
+``make handoff-hia_fast`` on the speed grade of run 26 and ``make handoff-hia16`` on the derivative of run 35. The
+ECO's clock arrives about 6 ps later at SS and 4 ps later at FF, from the kit update's wire capacitance on an
+unchanged tree.
 
 Hold at the memories
 ~~~~~~~~~~~~~~~~~~~~

@@ -810,13 +810,14 @@ hold to +9.0 ps (run 31).
 Results
 ~~~~~~~
 
-``hia16`` is at its first full pass and not yet signed off. Its first whole sign-off (run 30 in the runs table)
-passed every check but the record, which needs its first recorded run, and so did the whole sign-off of the
-layout with the port registers' hold target (run 32), whose figures are below. Timing is at SS for setup and FF
-for hold with 5% derates, the clock uncertainty and parasitics extracted by the updated kit's rules.
+``hia16`` is signed off. Its first whole sign-offs (runs 30 and 32 in the runs table) passed every check but the
+record, which needs a recorded run. The recorded run 35 signed off the layout with the port registers' hold
+target, rebuilt byte for byte from run 31, with every check passing, and its figures, equal to run 32's, are
+below. Timing is at SS for setup and FF for hold with 5% derates, the clock uncertainty and parasitics extracted
+by the updated kit's rules.
 
 ================================= ================ ================ ====================================
-Figure                            hia, run 20      hia16, run 32    Worst place in hia16
+Figure                            hia, run 20      hia16, run 35    Worst place in hia16
 ================================= ================ ================ ====================================
 Setup, both modes, SS             +65.6 ps         +69.6 ps
 Hold, both modes, FF              +7.5 ps          +9.0 ps          scan input of
