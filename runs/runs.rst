@@ -42,6 +42,7 @@ No. Run                               Stage reached  WNS (ps) TNS (ps)  Hold(ps)
 33  four levels, recorded, cut off    sign-off, part \-       \-        \-       \-       \-     \-         \-
 34  four levels, recorded, cut off    not known      \-       \-        \-       \-       \-     \-         \-
 35  four levels, recorded, 1.3        sign-off       +69.6    0         +9.0     0        0      13,957     026
+36  release 1.3, four levels          sign-off       +69.6    0         +9.0     0        0      13,957     027
 === ================================= ============== ======== ========= ======== ======== ====== ========== ==============
 
 The rows of runs 17 and 18 give the figures of ``hia``; those of ``hia_eco`` in the same runs equal run 15's.
@@ -57,7 +58,7 @@ Runs 33 and 34 were ``SIGNOFF_RECORD=1 make signoff`` on clean clones of ``13b3f
 was cut off when its machine was shut down, run 33 during the whole sign-off of ``hia16`` after the three
 earlier levels had passed theirs, run 34 at a stage not known, and their logs and build folders were lost with
 the machines. Neither wrote the record. Run 35 repeated run 34 at the same commit.
-Run 35's row gives ``hia16``; its ``hia``, ``hia_eco`` and ``hia_fast`` figures equal run 27's.
+Run 35's and run 36's rows give ``hia16``; their ``hia``, ``hia_eco`` and ``hia_fast`` figures equal run 27's.
 
 Run 10's slack figures are the flow's own report after routing. Sign-off passed electrical and slack on that
 layout, and the run was stopped during its clocks check, before it printed figures, to start run 11, the whole
