@@ -9,7 +9,7 @@ under ``runs/``. RTL freeze is at commit ``cddda3e`` (specification, section RTL
 ============ ============ ================================== ==============================
 Release      Commit       Levels                             Recorded run, release run
 ============ ============ ================================== ==============================
-1.3          (pending)    hia, hia_eco, hia_fast, hia16      35, 36
+1.3          ``08c751c``  hia, hia_eco, hia_fast, hia16      35, 36
 1.2          ``54e2c3c``  hia, hia_eco, hia_fast             27, 28
 1.1          ``525bc97``  hia, hia_eco                       20, 21
 1.0          ``da5e210``  hia, hia_eco                       17, 18

@@ -19,11 +19,11 @@ The picture is the routed speed grade, made by `make hia_fast-picture-level` fro
 `runs/runs.rst`, which every recorded run since has rebuilt byte for byte. `doc/layout_hia16.png` shows the
 derivative (run 31, rebuilt byte for byte in runs 32 and 35).
 
-Status: all four levels are signed off. `hia`, `hia_eco`, `hia_fast` and `hia16` each gave SIGNOFF PASS,
-with the lock check passing, in run 35, the recorded `make signoff` of `68ecb8c`, whose figures are in
-`runs/signoff.csv` and in the table below. Release 1.3 waits for the release run at the commit that holds that
-record; until it passes, the last release is 1.2 (`54e2c3c`: `hia`, `hia_eco` and `hia_fast`). No item is
-pending in `signoff/pending`.
+Status: release 1.3 at `08c751c`, with all four levels signed off. `hia`, `hia_eco`, `hia_fast` and `hia16`
+each gave SIGNOFF PASS, with the lock check passing, in run 35, the recorded `make signoff` of `68ecb8c`, and
+in run 36, the release run at `08c751c`, which holds run 35's figures. The figures below are run 35's. The
+earlier releases are 1.2 (`54e2c3c`), 1.1 (`525bc97`) and 1.0 (`da5e210`). No item is pending in
+`signoff/pending`.
 
 The change lists of every release are in the release notes, `doc/release_notes.rst`.
 
