@@ -64,7 +64,8 @@ ID    Channel Transfer                                          Burst
 1     AW      Descriptor writeback, both directions             1 beat, WSTRB = F000 (hex)
 ===== ======= ================================================= ============================================
 
-Responses of one ID return in order, as AXI4 requires. Responses of different IDs may come in any order, and
+A transmit frame of L bytes takes at most ceil(L / 16) + 1 read beats. Responses of one ID return in order, as
+AXI4 requires. Responses of different IDs may come in any order, and
 the block accepts every order. OKAY and EXOKAY are success. SLVERR and DECERR are failures, handled as
 described in the section Errors. A response with an ID that the block did not issue is not allowed.
 
@@ -91,7 +92,8 @@ beat ``i / 16`` on bits ``8*(i % 16) + 7`` down to ``8*(i % 16)``. Unused byte l
 on transmit and ignored on receive. The block holds ``sw_tx_valid`` from the header to the last beat of a packet
 once it has started one, and keeps data stable while ``sw_tx_ready`` is low. The switch may hold ``sw_tx_ready``
 low at any time. The block keeps ``sw_rx_ready`` high outside reset and low during reset of the ``clk`` domain.
-The credit ports have no handshake: each cycle with ``*_crd_valid`` high is one credit.
+The credit ports have no handshake: each cycle with ``*_crd_valid`` high is one credit. The switch sends no
+credit and no packet before ``sw_rx_ready`` has risen after reset.
 
 The header beat carries the tunneled packet header in bits 31:0. Bits 127:32 are zero on transmit and ignored
 on receive.
@@ -119,7 +121,8 @@ APB
 
 APB4 slave on ``pclk``: apb_psel, apb_penable, apb_pwrite, apb_paddr[11:0], apb_pwdata[31:0],
 apb_pstrb[3:0] in; apb_prdata[31:0], apb_pready, apb_pslverr out. Bits 1:0 of the address are ignored. Each
-access crosses to the ``clk`` domain and back, so it takes several wait states. A write changes only the bytes
+access crosses to the ``clk`` domain and back, so it takes wait states, at most 16 ``pclk`` cycles of them at the
+rated clocks while neither domain is in reset. A write changes only the bytes
 whose strobe is set. An access that fails has PSLVERR high in its last cycle and no effect, and a failed
 read returns 0.
 
@@ -168,7 +171,7 @@ descriptors in ring order and writes each back in that order. HEAD advances past
 writeback has an OKAY response. Software may then reuse it.
 
 The block reads a descriptor only after the TAIL write that posts it. It keeps at most four fetched and unused
-descriptors of a ring, and fetches them in bursts that end at the earliest of TAIL, the end of the aligned group
+descriptors of a ring, and a receive ring holds one more as its next buffer. It fetches them in bursts that end at the earliest of TAIL, the end of the aligned group
 of four indices and the end of that free space.
 
 Transmit
@@ -177,7 +180,8 @@ Transmit
 Each transmit descriptor is one frame of Length bytes at the buffer address. The frame is sent as
 ``ceil(Length / 256)`` packets in order: packet ``k`` carries bytes 256 k up to the smaller of 256 k + 256 and
 Length. Each packet carries the ring's HopID. The last packet carries the ring's EOF_PDF code and the others its
-SOF_PDF code, so a frame of one packet carries only EOF_PDF.
+SOF_PDF code, so a frame of one packet carries only EOF_PDF. A frame that lies wholly in a beat already read for the
+ring's previous frame may be sent without a read of its own.
 
 Among the enabled transmit rings that hold a posted descriptor and at least one credit, the block picks round
 robin. Packets of one ring leave in order. Packets of different rings may interleave, and a frame may be
@@ -193,8 +197,8 @@ Receive
 ~~~~~~~
 
 An arriving packet whose HopID equals that of an enabled receive ring belongs to that ring. A packet that
-matches no enabled ring is accepted, discarded and counted in RX_DISCARD, and its credit is returned at once
-under the packet's HopID. A packet for a ring whose staging still holds a packet (the switch sent it without a
+matches no enabled ring is accepted, discarded and counted in RX_DISCARD, and its credit is returned under the
+packet's HopID. A packet for a ring whose staging still holds a packet (the switch sent it without a
 credit) is accepted, discarded and counted in RX_OVERRUN, and no credit is returned for it.
 
 A ring's payload bytes fill its descriptors' buffers in order, from byte 0 of each buffer. A frame ends with the
@@ -205,7 +209,9 @@ bytes only with their own strobes.
 
 A packet waits in staging until the ring has a descriptor. Its credit is returned when all its bytes have left
 staging, either on the W channel or into the ring's trailing partial beat, which waits for the ring's next packet
-or for the end of the frame or buffer. Their B responses need not have arrived. A ring without a descriptor holds back only its own
+or for the end of the frame or buffer. Their B responses need not have arrived. The credit of a discarded packet is returned within 16 cycles of its
+last beat. A drained packet's credit waits for the AXI write channel, so it has no
+bound. A ring without a descriptor holds back only its own
 packet and credit, and a packet that fills one buffer and spills into the next waits, with its remaining bytes
 staged, until the next descriptor is posted. Other rings are not held up.
 
@@ -214,7 +220,8 @@ Ordering
 
 For each descriptor the order at the ports is: all its data transfers have their responses, then its
 writeback is issued, then the writeback has its response, then HEAD advances and any interrupt it causes is
-raised. Between rings, and between transmit and receive, the order of AXI transfers is free.
+raised. HEAD advances and IRQ_PENDING is set within 16 cycles of the writeback's response, and ``irq`` follows
+within 3 more. Between rings, and between transmit and receive, the order of AXI transfers is free.
 
 Interrupts and moderation
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -224,7 +231,8 @@ with ERROR, or by moderation. With TIMEOUT not zero, the first writeback after I
 starts the ring's timer, which counts the ticks of a free-running divider of 64 ``clk`` cycles shared by all
 rings. IRQ_PENDING is set at the TIMEOUT-th tick, so between (TIMEOUT - 1) x 64 and TIMEOUT x 64 cycles after
 that writeback's response, plus up to 16 cycles of pipeline. The timer stops and clears when IRQ_PENDING is
-set. Software clears IRQ_PENDING by writing 1 to it.
+set. A new TIMEOUT applies to a running timer at once: IRQ_PENDING is set when the count reaches it, at once
+if the count has passed it, and TIMEOUT 0 stops the timer. Software clears IRQ_PENDING by writing 1 to it.
 
 Enable, disable and errors
 --------------------------
@@ -241,12 +249,18 @@ Prefetched descriptors are dropped, and no descriptor is written back for the un
 A descriptor that is still on its way into the ring at the disable, from memory or from the ring's prefetched
 descriptors, is dropped when it arrives, and its buffer is neither read nor written. After the next enable the
 ring starts at descriptor 0 with what software posted after that enable.
-STATUS.IDLE rises when the ring is disabled and nothing of it is in flight. A ring can be enabled again only
-when IDLE is set.
+STATUS.IDLE rises when the ring is disabled and nothing of it is in flight, within 64 cycles after the ring's last
+transfer has completed. A ring can be enabled again only when IDLE is set. A descriptor whose writeback has not
+been issued when the ring stops is not written back, even if its frame was sent whole. A CTRL write that leaves
+ENABLE at 1 changes only IRQ_EN and VECTOR.
 
 Errors. A failed descriptor fetch or writeback stops the ring as a disable does, with ENABLE still 1, sets
 ERROR and IRQ_PENDING, and does not advance HEAD past that descriptor. A descriptor read with a failed response
-is never used. Software recovers by disabling the ring, waiting for IDLE, and enabling it again. A failed
+is never used. A ring stopped by an error matches no arriving packet, as after a disable. Software recovers by disabling the
+ring, waiting for IDLE, and enabling it again. A transfer that fails after the disable may set ERROR and
+IRQ_PENDING or not, and the next enable clears both. A writeback with an OKAY response after the ring stopped on
+an error may set IRQ_PENDING or start the timer as any writeback does, and HEAD does not pass the failed
+descriptor. A failed
 transmit frame read stops that frame: the packet that held the failed beat and every later packet of the frame
 are not sent, their credits stay with the ring, and the descriptor is written back with ERR and COUNT equal to
 the bytes sent. A failed receive data write sets ERR in the status of the descriptor that it wrote into, and
@@ -267,8 +281,9 @@ removes its effect. An access that begins within 8 ``pclk`` cycles after ``rst_n
 completes normally or with PSLVERR and no effect. Software must program every ring again after this reset.
 
 ``presetn`` resets the ``pclk`` domain alone: the APB slave returns to idle and no access is repeated or lost
-on the ``clk`` side. Ring state and traffic go on. An access that begins in the first ``pclk`` cycle after
-``presetn`` rises completes normally, after wait states.
+on the ``clk`` side. Ring state and traffic go on. An access that is under way while ``presetn`` is low gets
+PREADY after the release and either completes normally or with PSLVERR and no effect. An access that begins in
+the first ``pclk`` cycle after ``presetn`` rises completes normally, after wait states.
 
 Registers
 ---------
@@ -303,7 +318,7 @@ Write rules. A write fails with PSLVERR and no effect when:
 
 - it goes to BASE_LO, BASE_HI or HOP of an enabled ring;
 - it writes SIZE = 15;
-- it sets ENABLE on a ring that is not IDLE;
+- it changes ENABLE from 0 to 1 on a ring that is not IDLE;
 - it sets ENABLE on a ring whose HOPID equals the HOPID of another enabled ring of the same direction, or it
   would leave ENABLE set while giving the ring such a HOPID;
 - it goes to TAIL of a disabled ring, or writes a TAIL not below the ring size;
@@ -319,14 +334,14 @@ Offset Name           Access Fields
 ====== ============== ====== =================================================================================
 0x400  ID             RO     0x48494101
 0x404  CONFIG         RO     4:0 RINGS
-0x408  RX_DISCARD     RW     15:0 receive packets that matched no enabled ring. Any write clears it.
-0x40C  RX_OVERRUN     RW     15:0 receive packets for a ring whose staging was occupied. Any write clears it.
+0x408  RX_DISCARD     RW     15:0 receive packets that matched no enabled ring.
+0x40C  RX_OVERRUN     RW     15:0 receive packets for a ring whose staging was occupied.
 0x410  TX_CRD_DROP    RW     15:0 transmit credits dropped: no enabled transmit ring had the HopID, or the
-                             ring's count was at 255. Any write clears it.
+                             ring's count was at 255.
 0x414  IRQ_WIRES      RO     31:0 the present value of irq
 ====== ============== ====== =================================================================================
 
-The counters stop at 0xFFFF.
+Any write to a counter clears it, whatever its strobes. The counters stop at 0xFFFF.
 
 Requests that meet
 ------------------
@@ -354,7 +369,8 @@ Throughput
 ----------
 
 With ``clk`` at 943 ps, each direction sends or accepts one 256-byte packet every 17 cycles (127.7 Gb/s) when
-frames are at least 1 KB at any byte offset, in both directions at once, with all rings active, the switch ready
-and AXI responses within the latency that eight transmit slots cover (about 100 cycles). Frames of 256 bytes run
-at one packet every 18 cycles, because each frame then needs 18 beats on each AXI channel: 16 data beats, a
-descriptor fetch beat and a writeback beat.
+frames are at least 1 KB at any byte offset, in both directions at once, with all rings active, the switch ready,
+AXI read data within 96 cycles of the AR handshake and write responses within 96 cycles of the last W beat.
+Receive alone keeps that rate with frames of one 256-byte packet into buffers at offset 0. With both directions
+busy, frames of 256 bytes run at one packet every 18 cycles, because each frame then needs 18 beats on each AXI
+channel: 16 data beats, a descriptor fetch beat and a writeback beat.

@@ -151,8 +151,8 @@ than the levels, so the level change that a reset causes always arrives before t
 - While the pclk domain is in reset, the clk side keeps its acknowledge toggle equal to the synchronized request
   toggle and performs nothing, so a reset of the pclk domain alone returns the handshake to idle. An access that
   starts just after ``presetn`` rises waits until both sides have seen each other leave reset.
-- An access phase whose setup phase came before ``presetn`` is refused with PSLVERR and not performed, because
-  the bridge cannot tell whether it had already been sent to the clk side.
+- An access that is under way while ``presetn`` is low gets PREADY after the release and either completes
+  normally or with PSLVERR and no effect, depending on where the release falls in its handshake.
 
 Units
 -----
@@ -281,12 +281,14 @@ of the frame's four packets. W carries at most 65 data beats and two writebacks,
 therefore run at 17 cycles per packet at any byte offset. A 256-byte frame needs 18 beats on each channel (16 or
 17 data beats and the descriptor traffic), so frames that short run at one packet every 18 cycles, 120.6 Gb/s.
 
-A transmit slot is held from the packet's first read until its last beat is sent, which is the read latency plus
-about 16 cycles of fill, 3 of alignment and 17 of sending. Eight slots therefore sustain 17 cycles per packet up
-to a read latency of 8 x 17 - 36 = 100 cycles.
+A transmit slot is held from the packet's first read request until its last beat is sent, which is the read
+latency plus about 38 cycles: 16 of fill, 3 of alignment, 17 of sending and 2 in the register slices at the
+port. Eight slots therefore sustain 17 cycles per packet up to a read latency of 8 x 17 - 38 = 98 cycles. The
+interface states 96 cycles, counted from the AR handshake to the first R beat, and the same for write
+responses from the last W beat.
 
 When every transmit ring holds a single credit, every packet suspends its frame. The per-ring leftover register
-keeps the read count at one beat per 16 bytes plus one per frame, so the budget above still holds.
+keeps a frame of L bytes to at most ceil(L / 16) + 1 read beats, so the budget above still holds.
 
 The testbench's workload run sends frames of 1 KB to 4 KB at random byte offsets on every ring in both
 directions, measures the mean cycles per packet over at least 1,000 packets per direction in steady state and
