@@ -20,6 +20,7 @@
     "rtl/hia_rx_credit.v",
     "rtl/hia_rx_desc.v",
     "rtl/hia_rx_fifo.v",
+    "rtl/hia_rx_grant.v",
     "rtl/hia_rx_input.v",
     "rtl/hia_rx_issue.v",
     "rtl/hia_rx_path.v",

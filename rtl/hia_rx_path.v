@@ -86,6 +86,20 @@ module hia_rx_path #(
         .overrun       (overrun)
     );
 
+    // credits granted at enable
+    wire [RINGS-1:0] grant;
+    wire [RINGS-1:0] granting;
+
+    hia_rx_grant #(.RINGS(RINGS)) u_grant (
+        .clk     (clk),
+        .rst     (rst),
+        .test_en (test_en),
+        .start   (start),
+        .hopid   (hopid),
+        .grant   (grant),
+        .busy    (granting)
+    );
+
     // staged packets
     wire [RINGS-1:0]    full;
     wire [RINGS-1:0]    receiving;
@@ -107,6 +121,7 @@ module hia_rx_path #(
         .run          (run),
         .start        (start),
         .hopid        (hopid),
+        .grant        (grant),
         .head_valid   (head_valid),
         .head_ring    (head_ring),
         .head_hopid   (head_hopid),
@@ -518,7 +533,7 @@ module hia_rx_path #(
         if (rst)
             busy_q <= {RINGS{1'b0}};
         else
-            busy_q <= receiving | full | locked | fetching | credit | credit_pending | burst_busy;
+            busy_q <= receiving | full | locked | fetching | granting | credit | credit_pending | burst_busy;
 
     assign busy = busy_q;
 

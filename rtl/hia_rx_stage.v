@@ -7,6 +7,7 @@ module hia_rx_stage #(
     input  [RINGS-1:0]      run,
     input  [RINGS-1:0]      start,
     input  [RINGS*11-1:0]   hopid,
+    input  [RINGS-1:0]      grant,
     input                   head_valid,
     input  [3:0]            head_ring,
     input  [10:0]           head_hopid,
@@ -69,7 +70,7 @@ module hia_rx_stage #(
                 if (rst)
                     credit_q[g] <= 1'b0;
                 else
-                    credit_q[g] <= start[g] | (end_here & ~run[g]) | drained[g] | drop;
+                    credit_q[g] <= grant[g] | (end_here & ~run[g]) | drained[g] | drop;
 
             // arrival hopid, length and end of frame
             wire        gclk;
