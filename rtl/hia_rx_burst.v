@@ -34,7 +34,7 @@ module hia_rx_burst #(
 );
 
     localparam TAGS = 16;
-    localparam WBS = 4;
+    localparam WBS = 8;
     localparam [RINGS-1:0] ONE = 1;
 
     wire offer_first;
@@ -175,40 +175,40 @@ module hia_rx_burst #(
     reg        wb_eof_q [0:WBS-1];
     reg        wb_irq_q [0:WBS-1];
     reg        wb_error_q [0:WBS-1];
-    reg [2:0]  wb_wr;
-    reg [2:0]  wb_rel;
-    reg [2:0]  wb_rd;
+    reg [3:0]  wb_wr;
+    reg [3:0]  wb_rel;
+    reg [3:0]  wb_rd;
 
     wire       wb_release = b_seen & b_last;
     wire       wb_ready_head = wb_rd != wb_rel;
     wire       wb_take = wb_ready_head & (~wb_valid | wb_ready);
-    wire [1:0] rd_slot = wb_rd[1:0];
+    wire [2:0] rd_slot = wb_rd[2:0];
 
     always @(posedge clk) begin
         if (wb_push) begin
-            wb_ring_q[wb_wr[1:0]] <= wb_push_ring;
-            wb_count_q[wb_wr[1:0]] <= wb_push_count;
-            wb_eof_q[wb_wr[1:0]] <= wb_push_eof;
-            wb_irq_q[wb_wr[1:0]] <= wb_push_irq;
+            wb_ring_q[wb_wr[2:0]] <= wb_push_ring;
+            wb_count_q[wb_wr[2:0]] <= wb_push_count;
+            wb_eof_q[wb_wr[2:0]] <= wb_push_eof;
+            wb_irq_q[wb_wr[2:0]] <= wb_push_irq;
         end
         if (wb_release)
-            wb_error_q[wb_rel[1:0]] <= error_q[b_ring] | b_error;
+            wb_error_q[wb_rel[2:0]] <= error_q[b_ring] | b_error;
     end
 
     // writebacks of a stopped ring are dropped
     always @(posedge clk) begin
         if (rst) begin
-            wb_wr <= 3'd0;
-            wb_rel <= 3'd0;
-            wb_rd <= 3'd0;
+            wb_wr <= 4'd0;
+            wb_rel <= 4'd0;
+            wb_rd <= 4'd0;
             wb_valid <= 1'b0;
         end else begin
             if (wb_push)
-                wb_wr <= wb_wr + 3'd1;
+                wb_wr <= wb_wr + 4'd1;
             if (wb_release)
-                wb_rel <= wb_rel + 3'd1;
+                wb_rel <= wb_rel + 4'd1;
             if (wb_take) begin
-                wb_rd <= wb_rd + 3'd1;
+                wb_rd <= wb_rd + 4'd1;
                 wb_valid <= run[wb_ring_q[rd_slot]];
             end else if (wb_ready) begin
                 wb_valid <= 1'b0;
@@ -221,10 +221,10 @@ module hia_rx_burst #(
         end
     end
 
-    wire [2:0] wb_used = wb_wr - wb_rd;
+    wire [3:0] wb_used = wb_wr - wb_rd;
 
     assign job_space = ~job_full;
-    assign wb_space = wb_used != 3'd4;
+    assign wb_space = wb_used != 4'd8;
 
     // rings with anything in flight here
     reg [RINGS-1:0] in_flight;
@@ -239,7 +239,7 @@ module hia_rx_burst #(
             if (tag_slot_valid[i])
                 in_flight = in_flight | (ONE << tag_slots[i*5 + 1 +: 4]);
         for (i = 0; i < WBS; i = i + 1)
-            if ({1'b0, i[1:0] - wb_rd[1:0]} < wb_used)
+            if ({1'b0, i[2:0] - wb_rd[2:0]} < wb_used)
                 in_flight = in_flight | (ONE << wb_ring_q[i]);
         if (second_q)
             in_flight = in_flight | (ONE << second_ring_q);
@@ -258,7 +258,7 @@ module hia_rx_burst #(
             if (wb_release)
                 assert (wb_rel != wb_wr);
             if (wb_push)
-                assert (wb_used != 3'd4);
+                assert (wb_used != 4'd8);
         end
 
 endmodule
