@@ -6,7 +6,7 @@ module hia_rx_grant #(
     input                   test_en,
     input  [RINGS-1:0]      start,
     input  [RINGS*11-1:0]   hopid,
-    output reg [RINGS-1:0]  grant,
+    output [RINGS-1:0]      grant,
     output [RINGS-1:0]      busy
 );
 
@@ -42,14 +42,14 @@ module hia_rx_grant #(
 
     // lookup, first free place and the ring's own record
     reg             look_q;
-    reg [RINGS-1:0] match_q;
-    reg [RINGS-1:0] free_q;
-    reg [11:0]      own_q;
+    reg [RINGS-1:0] match;
     reg [RINGS-1:0] free_below;
     reg [11:0]      own;
     integer step;
 
     always @(*) begin
+        for (r = 0; r < RINGS; r = r + 1)
+            match[r] = record_valid[r] && record_hop[r] == hop_q;
         free_below = ~record_valid;
         for (step = 1; step < RINGS; step = step * 2)
             free_below = free_below | (free_below << step);
@@ -59,37 +59,28 @@ module hia_rx_grant #(
             own = own | ({12{ring_q[r]}} & {record_valid[r], record_hop[r]});
     end
 
-    always @(posedge clk) begin
-        if (rst)
-            look_q <= 1'b0;
-        else
-            look_q <= load_q;
-        if (load_q) begin
-            for (r = 0; r < RINGS; r = r + 1)
-                match_q[r] <= record_valid[r] && record_hop[r] == hop_q;
-            free_q <= ~record_valid & ~free_below;
-            own_q <= own;
-        end
-    end
-
     // the ring's old record moves to the place that held the hopid or to a free
     // place, then the ring's place takes the hopid, both over one shared bus
-    wire             found = |match_q;
-    wire [RINGS-1:0] target = found ? match_q : (|free_q ? free_q : ring_q);
+    wire             found = |match;
+    wire [RINGS-1:0] free = ~record_valid & ~free_below;
+    wire [RINGS-1:0] target = found ? match : (|free ? free : ring_q);
     wire [RINGS-1:0] move = {RINGS{look_q}} & target & ~ring_q;
     reg              write_q;
+    reg              found_q;
 
     always @(posedge clk) begin
         if (rst) begin
+            look_q <= 1'b0;
             write_q <= 1'b0;
-            grant <= {RINGS{1'b0}};
         end else begin
+            look_q <= load_q;
             write_q <= look_q;
-            grant <= {RINGS{look_q & ~found}} & ring_q;
         end
+        if (look_q)
+            found_q <= found;
     end
 
-    wire [11:0] bus = write_q ? {1'b1, hop_q} : own_q;
+    wire [11:0] bus = write_q ? {1'b1, hop_q} : own;
 
     genvar g;
     generate
@@ -113,6 +104,7 @@ module hia_rx_grant #(
         end
     endgenerate
 
+    assign grant = ring_q & {RINGS{write_q & ~found_q}};
     assign busy = ring_q & {RINGS{load_q | look_q | write_q}};
 
     // enables come from apb writes, many cycles apart
@@ -121,7 +113,7 @@ module hia_rx_grant #(
             if (|start)
                 assert (!load_q && !look_q && !write_q && (start & (start - 1'b1)) == {RINGS{1'b0}});
             if (look_q)
-                assert ((match_q & (match_q - 1'b1)) == {RINGS{1'b0}});
+                assert ((match & (match - 1'b1)) == {RINGS{1'b0}});
         end
 
 endmodule
