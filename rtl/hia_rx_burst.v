@@ -3,6 +3,7 @@ module hia_rx_burst #(
 ) (
     input                  clk,
     input                  rst,
+    input                  test_en,
     input      [RINGS-1:0] run,
     input      [RINGS-1:0] start,
     input                  job_push,
@@ -184,16 +185,30 @@ module hia_rx_burst #(
     wire       wb_take = wb_ready_head & (~wb_valid | wb_ready);
     wire [2:0] rd_slot = wb_rd[2:0];
 
-    always @(posedge clk) begin
-        if (wb_push) begin
-            wb_ring_q[wb_wr[2:0]] <= wb_push_ring;
-            wb_count_q[wb_wr[2:0]] <= wb_push_count;
-            wb_eof_q[wb_wr[2:0]] <= wb_push_eof;
-            wb_irq_q[wb_wr[2:0]] <= wb_push_irq;
+    genvar e;
+    generate
+        for (e = 0; e < WBS; e = e + 1) begin : entry
+            wire gclk;
+
+            hia_clock_gate u_gate (
+                .clk     (clk),
+                .en      (wb_push && wb_wr[2:0] == e),
+                .test_en (test_en),
+                .gclk    (gclk)
+            );
+
+            always @(posedge gclk) begin
+                wb_ring_q[e] <= wb_push_ring;
+                wb_count_q[e] <= wb_push_count;
+                wb_eof_q[e] <= wb_push_eof;
+                wb_irq_q[e] <= wb_push_irq;
+            end
         end
+    endgenerate
+
+    always @(posedge clk)
         if (wb_release)
             wb_error_q[wb_rel[2:0]] <= error_q[b_ring] | b_error;
-    end
 
     // writebacks of a stopped ring are dropped
     always @(posedge clk) begin

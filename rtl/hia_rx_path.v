@@ -496,6 +496,7 @@ module hia_rx_path #(
     hia_rx_burst #(.RINGS(RINGS)) u_burst (
         .clk            (clk),
         .rst            (rst),
+        .test_en        (test_en),
         .run            (run),
         .start          (start),
         .job_push       (aw_push),
