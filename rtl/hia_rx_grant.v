@@ -63,24 +63,29 @@ module hia_rx_grant #(
     // place, then the ring's place takes the hopid, both over one shared bus
     wire             found = |match;
     wire [RINGS-1:0] free = ~record_valid & ~free_below;
-    wire [RINGS-1:0] target = found ? match : (|free ? free : ring_q);
-    wire [RINGS-1:0] move = {RINGS{look_q}} & target & ~ring_q;
-    reg              write_q;
+    reg  [RINGS-1:0] target_q;
     reg              found_q;
+    reg              move_q;
+    reg              write_q;
 
     always @(posedge clk) begin
         if (rst) begin
             look_q <= 1'b0;
+            move_q <= 1'b0;
             write_q <= 1'b0;
         end else begin
             look_q <= load_q;
-            write_q <= look_q;
+            move_q <= look_q;
+            write_q <= move_q;
         end
-        if (look_q)
+        if (look_q) begin
+            target_q <= found ? match : (|free ? free : ring_q);
             found_q <= found;
+        end
     end
 
-    wire [11:0] bus = write_q ? {1'b1, hop_q} : own;
+    wire [RINGS-1:0] move = {RINGS{move_q}} & target_q & ~ring_q;
+    wire [11:0]      bus = write_q ? {1'b1, hop_q} : own;
 
     genvar g;
     generate
@@ -105,13 +110,13 @@ module hia_rx_grant #(
     endgenerate
 
     assign grant = ring_q & {RINGS{write_q & ~found_q}};
-    assign busy = ring_q & {RINGS{load_q | look_q | write_q}};
+    assign busy = ring_q & {RINGS{load_q | look_q | move_q | write_q}};
 
     // enables come from apb writes, many cycles apart
     always @(posedge clk)
         if (!rst) begin
             if (|start)
-                assert (!load_q && !look_q && !write_q && (start & (start - 1'b1)) == {RINGS{1'b0}});
+                assert (!load_q && !look_q && !move_q && !write_q && (start & (start - 1'b1)) == {RINGS{1'b0}});
             if (look_q)
                 assert ((match & (match - 1'b1)) == {RINGS{1'b0}});
         end
