@@ -10,6 +10,7 @@
     "rtl/hia_reset.v",
     "rtl/hia_ring_mgr.v",
     "rtl/hia_ring_mgr_counter.v",
+    "rtl/hia_ring_mgr_credit.v",
     "rtl/hia_ring_mgr_mux.v",
     "rtl/hia_ring_mgr_regs.v",
     "rtl/hia_ring_mgr_ring.v",

@@ -144,6 +144,11 @@ module hia #(
     wire [3:0]          tx_credit_take_ring;
     wire                tx_credit_restore;
     wire [3:0]          tx_credit_restore_ring;
+    wire                tx_open_we;
+    wire [3:0]          tx_open_ring;
+    wire                tx_open_value;
+    wire [3:0]          tx_query_ring;
+    wire                tx_query_open;
     wire [RINGS-1:0]    tx_busy;
     wire [RINGS-1:0]    rx_busy;
     wire [2*RINGS-1:0]  pf_busy;
@@ -254,6 +259,11 @@ module hia #(
         .tx_credit_take_ring    (tx_credit_take_ring),
         .tx_credit_restore      (tx_credit_restore),
         .tx_credit_restore_ring (tx_credit_restore_ring),
+        .tx_open_we             (tx_open_we),
+        .tx_open_ring           (tx_open_ring),
+        .tx_open_value          (tx_open_value),
+        .tx_query_ring          (tx_query_ring),
+        .tx_query_open          (tx_query_open),
         .base_req               (base_req),
         .base_sel               (base_sel),
         .base_gnt               (base_gnt),
@@ -342,6 +352,11 @@ module hia #(
         .credit_take_ring    (tx_credit_take_ring),
         .credit_restore      (tx_credit_restore),
         .credit_restore_ring (tx_credit_restore_ring),
+        .open_we             (tx_open_we),
+        .open_ring           (tx_open_ring),
+        .open_value          (tx_open_value),
+        .query_ring          (tx_query_ring),
+        .query_open          (tx_query_open),
         .desc_avail          (tx_desc_avail),
         .desc_req            (tx_desc_req),
         .desc_ring           (tx_desc_ring),

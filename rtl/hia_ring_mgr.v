@@ -32,6 +32,11 @@ module hia_ring_mgr #(
     input  [3:0] tx_credit_take_ring,
     input  tx_credit_restore,
     input  [3:0] tx_credit_restore_ring,
+    input  tx_open_we,
+    input  [3:0] tx_open_ring,
+    input  tx_open_value,
+    input  [3:0] tx_query_ring,
+    output tx_query_open,
     input  base_req,
     input  [4:0] base_sel,
     output base_gnt,
@@ -73,9 +78,6 @@ module hia_ring_mgr #(
     wire [31:0]      pending_all;
     wire [31:0]      error_all;
     wire [31:0]      idle_all;
-    wire [32*8-1:0]  credit_all;
-    wire [31:0]      credit_avail_all;
-    wire [31:0]      credit_accept_all;
     wire [31:0]      start_all;
     wire [31:0]      run_all;
     wire [31:0]      busy_all;
@@ -100,7 +102,9 @@ module hia_ring_mgr #(
     wire [15:0] discard_count;
     wire [15:0] overrun_count;
     wire [15:0] credit_drop_count;
-    wire [32*81-1:0] state_all;
+    wire [32*73-1:0] state_all;
+    wire [4:0]       state_sel;
+    wire [7:0]       credit_read;
     wire [31:0]      enable_all;
     wire [32*11-1:0] hopid_all;
 
@@ -116,6 +120,8 @@ module hia_ring_mgr #(
         .reg_rsp_rdata        (reg_rsp_rdata),
         .reg_rsp_err          (reg_rsp_err),
         .ring_state           (state_all),
+        .ring_sel             (state_sel),
+        .ring_credit          (credit_read),
         .ring_enable          (enable_all),
         .ring_hopid           (hopid_all),
         .rx_discard_count     (discard_count),
@@ -250,37 +256,34 @@ module hia_ring_mgr #(
             tick     <= &prescale;
         end
 
-    // transmit credits, port register then HopID match
-    reg             crd_valid_q;
-    reg [10:0]      crd_hopid_q;
-    reg             crd_check_q;
-    reg [RINGS-1:0] crd_match_q;
-    reg             crd_drop_q;
+    // transmit credit records
+    wire             credit_drop;
+    wire [RINGS-1:0] tx_hold;
+    wire [RINGS-1:0] tx_start_we;
 
-    always @(posedge clk)
-        if (rst) begin
-            crd_valid_q <= 1'b0;
-            crd_check_q <= 1'b0;
-            crd_drop_q  <= 1'b0;
-        end else begin
-            crd_valid_q <= sw_tx_crd_valid;
-            crd_check_q <= crd_valid_q;
-            crd_drop_q  <= crd_check_q & ~|credit_accept_all;
-        end
-
-    always @(posedge clk)
-        crd_hopid_q <= sw_tx_crd_hopid;
-
-    genvar r;
-    generate
-        for (r = 0; r < RINGS; r = r + 1) begin : credit_match
-            always @(posedge clk)
-                if (rst)
-                    crd_match_q[r] <= 1'b0;
-                else
-                    crd_match_q[r] <= crd_valid_q & enable_all[r] & (hopid_all[r*11 +: 11] == crd_hopid_q);
-        end
-    endgenerate
+    hia_ring_mgr_credit #(.RINGS(RINGS)) u_credit (
+        .clk          (clk),
+        .rst          (rst),
+        .start        (tx_start_we),
+        .ring_hopid   (tx_hopid),
+        .ring_hold    (tx_hold),
+        .crd_valid    (sw_tx_crd_valid),
+        .crd_hopid    (sw_tx_crd_hopid),
+        .take         (tx_credit_take),
+        .take_ring    (tx_credit_take_ring),
+        .restore      (tx_credit_restore),
+        .restore_ring (tx_credit_restore_ring),
+        .open_we      (tx_open_we),
+        .open_ring    (tx_open_ring),
+        .open_value   (tx_open_value),
+        .query_ring   (tx_query_ring),
+        .query_open   (tx_query_open),
+        .read_tx      (~state_sel[4]),
+        .read_ring    (state_sel[3:0]),
+        .read_credit  (credit_read),
+        .avail        (tx_credit_avail),
+        .drop         (credit_drop)
+    );
 
     // global counters
     reg discard_event;
@@ -315,7 +318,7 @@ module hia_ring_mgr #(
         .clk   (clk),
         .rst   (rst),
         .clear (credit_drop_clear),
-        .add   (crd_drop_q),
+        .add   (credit_drop),
         .count (credit_drop_count)
     );
 
@@ -324,15 +327,12 @@ module hia_ring_mgr #(
     wire [31:0] ptr_hit   = 32'd1 << ptr_sel;
     wire [31:0] done_hit  = 32'd1 << done_sel;
     wire [31:0] fetch_hit = 32'd1 << fetch_err_sel;
-    wire [15:0] take_hit    = 16'd1 << tx_credit_take_ring;
-    wire [15:0] restore_hit = 16'd1 << tx_credit_restore_ring;
 
     genvar i;
     generate
         for (i = 0; i < 32; i = i + 1) begin : ring
             if (i % 16 < RINGS) begin : slot
                 hia_ring_mgr_ring #(
-                    .TX           (i < 16),
                     .VECTOR_RESET (i)
                 ) u_ring (
                     .clk            (clk),
@@ -351,18 +351,12 @@ module hia_ring_mgr #(
                     .fetch_err      (fetch_err_valid & fetch_hit[i]),
                     .tick           (tick),
                     .busy           (busy_all[i]),
-                    .credit_match   (i < 16 ? crd_match_q[i % 16] : 1'b0),
-                    .credit_take    (i < 16 ? tx_credit_take & take_hit[i % 16] : 1'b0),
-                    .credit_restore (i < 16 ? tx_credit_restore & restore_hit[i % 16] : 1'b0),
                     .cfg            (cfg_all[i*54 +: 54]),
                     .head           (head_all[i*16 +: 16]),
                     .wb_ptr         (wb_ptr_all[i*16 +: 16]),
                     .pending        (pending_all[i]),
                     .error          (error_all[i]),
                     .idle           (idle_all[i]),
-                    .credit         (credit_all[i*8 +: 8]),
-                    .credit_avail   (credit_avail_all[i]),
-                    .credit_accept  (credit_accept_all[i]),
                     .start          (start_all[i]),
                     .run            (run_all[i])
                 );
@@ -379,9 +373,6 @@ module hia_ring_mgr #(
                 assign pending_all[i]       = 1'b0;
                 assign error_all[i]         = 1'b0;
                 assign idle_all[i]          = 1'b1;
-                assign credit_all[i*8 +: 8] = 8'd0;
-                assign credit_avail_all[i]  = 1'b0;
-                assign credit_accept_all[i] = 1'b0;
                 assign start_all[i]         = 1'b0;
                 assign run_all[i]           = 1'b0;
                 assign busy_all[i]          = 1'b0;
@@ -390,8 +381,7 @@ module hia_ring_mgr #(
             // views for the requesters
             wire [53:0] cfg = cfg_all[i*54 +: 54];
 
-            assign state_all[i*81 +: 81] = {credit_all[i*8 +: 8], error_all[i], idle_all[i], pending_all[i],
-                                            head_all[i*16 +: 16], cfg};
+            assign state_all[i*73 +: 73] = {error_all[i], idle_all[i], pending_all[i], head_all[i*16 +: 16], cfg};
             assign enable_all[i]         = cfg[0];
             assign irq_en_all[i]         = cfg[1];
             assign hopid_all[i*11 +: 11] = cfg[17:7];
@@ -426,6 +416,7 @@ module hia_ring_mgr #(
     assign irq = irq_q;
 
     // ports to the units
+    genvar r;
     generate
         for (r = 0; r < RINGS; r = r + 1) begin : ports
             assign tx_run[r]            = run_all[r];
@@ -439,9 +430,10 @@ module hia_ring_mgr #(
             assign tx_hopid[r*11 +: 11] = cfg_all[r*54 + 7 +: 11];
             assign tx_sof_pdf[r*4 +: 4] = cfg_all[r*54 + 18 +: 4];
             assign tx_eof_pdf[r*4 +: 4] = cfg_all[r*54 + 22 +: 4];
+            assign tx_hold[r]           = cfg_all[r*54] | ~idle_all[r];
+            assign tx_start_we[r]       = start_we & cfg_hit[r];
             assign rx_hopid[r*11 +: 11] = cfg_all[(16 + r)*54 + 7 +: 11];
             assign rx_eof_pdf[r*4 +: 4] = cfg_all[(16 + r)*54 + 22 +: 4];
-            assign tx_credit_avail[r]   = credit_avail_all[r];
         end
     endgenerate
 

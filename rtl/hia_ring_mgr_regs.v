@@ -11,7 +11,9 @@ module hia_ring_mgr_regs #(
     output reg             reg_rsp_valid,
     output reg [31:0]      reg_rsp_rdata,
     output reg             reg_rsp_err,
-    input      [32*81-1:0] ring_state,
+    input      [32*73-1:0] ring_state,
+    output     [4:0]       ring_sel,
+    input      [7:0]       ring_credit,
     input      [31:0]      ring_enable,
     input      [32*11-1:0] ring_hopid,
     input      [15:0]      rx_discard_count,
@@ -87,9 +89,9 @@ module hia_ring_mgr_regs #(
     wire [2:0] offset      = addr[4:2];
 
     // step 0: ring mux first level, memory read for BASE_LO and BASE_HI
-    wire [80:0] ring_now;
+    wire [72:0] ring_now;
 
-    hia_ring_mgr_mux #(.WIDTH(81)) u_state_mux (
+    hia_ring_mgr_mux #(.WIDTH(73)) u_state_mux (
         .clk  (clk),
         .sel  (sel),
         .data (ring_state),
@@ -106,6 +108,7 @@ module hia_ring_mgr_regs #(
             base_read <= reg_req_valid & ~reg_req_write & (reg_req_addr[11:10] == 2'b00) &
                          ({1'b0, reg_req_addr[8:5]} < RING_COUNT) & (reg_req_addr[4:3] == 2'b00);
 
+    assign ring_sel    = sel;
     assign mem_rd_en   = base_read;
     assign mem_rd_addr = sel;
 
@@ -114,7 +117,7 @@ module hia_ring_mgr_regs #(
 
     always @(posedge clk)
         if (step[1])
-            cur <= ring_now;
+            cur <= {ring_credit, ring_now};
 
     wire        cur_enable  = cur[0];
     wire        cur_irq_en  = cur[1];

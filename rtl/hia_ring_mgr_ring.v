@@ -1,5 +1,4 @@
 module hia_ring_mgr_ring #(
-    parameter       TX           = 1,
     parameter [4:0] VECTOR_RESET = 5'd0
 ) (
     input             clk,
@@ -18,18 +17,12 @@ module hia_ring_mgr_ring #(
     input             fetch_err,
     input             tick,
     input             busy,
-    input             credit_match,
-    input             credit_take,
-    input             credit_restore,
     output reg [53:0] cfg,
     output reg [15:0] head,
     output reg [15:0] wb_ptr,
     output reg        pending,
     output reg        error,
     output reg        idle,
-    output     [7:0]  credit,
-    output            credit_avail,
-    output            credit_accept,
     output reg        start,
     output            run
 );
@@ -134,49 +127,5 @@ module hia_ring_mgr_ring #(
                 settle <= settle - 2'd1;
             idle <= ~enable & ~busy_q & (settle == 2'd0);
         end
-
-    // transmit credit counter
-    generate
-        if (TX) begin : credit_counter
-            reg  [7:0] count;
-            reg        avail;
-            wire       full  = &count;
-            wire       empty = ~|count;
-
-            // every result is formed from the count alone, so the late take and restore pulses only
-            // pick one of them
-            wire       accept = credit_match & ~full;
-            wire [7:0] up_one = full ? count : count + 8'd1;
-            wire [7:0] up_two = (count[7:1] == 7'h7F) ? 8'hFF : count + 8'd2;
-            wire [7:0] down   = empty ? count : count - 8'd1;
-
-            always @(posedge clk)
-                if (rst || start_we)
-                    count <= 8'd0;
-                else
-                    case ({accept, credit_restore, credit_take})
-                        3'b001:  count <= down;
-                        3'b010:  count <= up_one;
-                        3'b100:  count <= up_one;
-                        3'b110:  count <= up_two;
-                        3'b111:  count <= up_one;
-                        default: count <= count;
-                    endcase
-
-            always @(posedge clk)
-                if (rst)
-                    avail <= 1'b0;
-                else
-                    avail <= ~empty;
-
-            assign credit        = count;
-            assign credit_avail  = avail;
-            assign credit_accept = accept;
-        end else begin : no_credit
-            assign credit        = 8'd0;
-            assign credit_avail  = 1'b0;
-            assign credit_accept = 1'b0;
-        end
-    endgenerate
 
 endmodule

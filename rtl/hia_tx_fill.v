@@ -18,6 +18,8 @@ module hia_tx_fill #(
     input                      info_two,
     input                      info_cin,
     input                      info_flush,
+    input                      info_close,
+    input      [7:0]           unfilled,
 
     output reg                 wr_en,
     output reg [6:0]           wr_addr,
@@ -52,6 +54,8 @@ module hia_tx_fill #(
     reg        a_two;
     reg        a_cin;
     reg        a_flush;
+    reg        a_close;
+    reg        a_live;
 
     wire         fifo_any = fifo_count != 2'd0;
     wire [129:0] arriving = {r_last, r_resp[1], r_data};
@@ -61,7 +65,10 @@ module hia_tx_fill #(
     wire         head_err = head[128];
     wire         head_last = head[129];
 
-    wire pop = ~bubble_q & head_valid;
+    // a closing packet has no read data, so it completes as soon as it is the oldest slot
+    wire close_now = a_close & a_live & a_first & ~bubble_q;
+
+    wire pop = ~bubble_q & ~close_now & head_valid;
     wire pop_fifo = pop & fifo_any;
     wire push = r_valid & ~(pop & ~fifo_any);
     wire [1:0] push_at = fifo_count - {1'b0, pop_fifo};
@@ -92,7 +99,7 @@ module hia_tx_fill #(
 
     // packet tracking at the head
     wire a_end = pop & head_last & (~a_two | a_second);
-    wire a_advance = bubble_q | (a_end & ~a_flush);
+    wire a_advance = bubble_q | close_now | (a_end & ~a_flush);
     wire [3:0] a_ptr_next = a_ptr + {3'd0, a_advance};
 
     assign info_slot = a_ptr_next[2:0];
@@ -126,6 +133,8 @@ module hia_tx_fill #(
         a_two <= info_two;
         a_cin <= info_cin;
         a_flush <= info_flush;
+        a_close <= info_close;
+        a_live <= unfilled[a_ptr_next[2:0]];
     end
 
     // rotate by whole words of four bytes
@@ -294,7 +303,7 @@ module hia_tx_fill #(
     reg  [3:0]      fail_seq_ring;
     reg [RINGS-1:0] a_ring_hot;
 
-    wire packet_end = bubble_q | (a_end & ~a_flush);
+    wire packet_end = bubble_q | close_now | (a_end & ~a_flush);
     wire packet_err = bubble_q ? err_acc : (a_first ? head_err : (err_acc | head_err));
 
     always @(posedge clk)
@@ -314,8 +323,8 @@ module hia_tx_fill #(
 
     assign status_we = packet_end;
     assign status_slot = a_ptr[2:0];
-    assign status_fail = ~drop & packet_err;
-    assign status_drop = drop;
+    assign status_fail = ~drop & packet_err & ~close_now;
+    assign status_drop = drop & ~close_now;
 
     always @(posedge clk)
         if (rst)
@@ -332,7 +341,7 @@ module hia_tx_fill #(
             for (i = 0; i < RINGS; i = i + 1) begin
                 if (start[i]) begin
                     fail[i] <= 1'b0;
-                end else if (packet_end && !drop && a_ring_hot[i]) begin
+                end else if (packet_end && !close_now && !drop && a_ring_hot[i]) begin
                     if (packet_err) begin
                         fail[i] <= 1'b1;
                         fail_seq[i*4 +: 4] <= a_seq;

@@ -26,6 +26,7 @@ module hia_tx_plan #(
 
     output reg                credit_take,
     output reg [3:0]          credit_take_ring,
+    input                     open_now,
 
     output reg                ar_valid,
     input                     ar_ready,
@@ -54,9 +55,12 @@ module hia_tx_plan #(
     output                    alloc_last,
     output                    alloc_irq,
     output     [3:0]          alloc_pdf,
+    output     [3:0]          alloc_eof,
     output     [10:0]         alloc_hopid,
+    output                    alloc_close,
 
     output                    frame_open,
+    output     [3:0]          query_ring,
     output     [RINGS-1:0]    busy
 );
 
@@ -94,6 +98,7 @@ module hia_tx_plan #(
     reg        w_irq;
 
     // packet plan, one register set per step
+    reg        p_close;
     reg        p_last;
     reg [8:0]  p_len;
     reg        p_cin;
@@ -110,6 +115,7 @@ module hia_tx_plan #(
     reg [16:0] b_next_remain;
     reg [7:0]  b_next_index;
     reg [3:0]  b_pdf;
+    reg [3:0]  b_eof;
     reg [10:0] b_hopid;
 
     // state bank write, applied one cycle after the decision
@@ -121,6 +127,7 @@ module hia_tx_plan #(
 
     reg [RINGS-1:0]   held_q;
     reg [RINGS*4-1:0] seq_q;
+    reg [RINGS-1:0]   fresh_q;
     wire [RINGS*SW-1:0] bank;
 
     // per ring state banks
@@ -143,6 +150,13 @@ module hia_tx_plan #(
             assign bank[g*SW +: SW] = value;
         end
     endgenerate
+
+    // a ring just enabled first closes a frame that its HopID left open
+    always @(posedge clk)
+        if (rst)
+            fresh_q <= {RINGS{1'b0}};
+        else
+            fresh_q <= (fresh_q & ~(go ? ring_hot : {RINGS{1'b0}})) | start;
 
     always @(posedge clk)
         if (rst) begin
@@ -190,6 +204,7 @@ module hia_tx_plan #(
     end
 
     wire run_sel = |(run & ring_hot);
+    wire fresh_sel = |(fresh_q & ring_hot);
     wire credit_sel = |(credit_avail & ring_hot);
     wire avail_sel = |(desc_avail & ring_hot);
     wire fail_sel = |(fail & ring_hot);
@@ -217,7 +232,7 @@ module hia_tx_plan #(
     // so its second burst starts where the next packet does.
     wire [4:0]  t_room = 5'd16 - {1'b0, q_start[3:0]};
     wire [4:0]  t_first = (q_beats > t_room) ? t_room : q_beats;
-    wire [4:0]  t_second = q_beats - t_first;
+    wire [4:0]  t_second = p_close ? 5'd0 : q_beats - t_first;
 
     // the aligner can absorb three flush words ahead of its input
     wire budget_ok = ({2'd0, fifo_count} + pending_flush) < 4'd3;
@@ -235,6 +250,7 @@ module hia_tx_plan #(
     // a slot freed in this cycle can be taken at once
     wire slot_free = ~slot_valid[alloc_ptr] | (free & (free_slot == alloc_ptr));
     wire go = (state == COMMIT) & commit_ok & slot_free;
+    wire go_read = go & ~p_close;
     wire stop = (state == COMMIT) & commit_stop;
 
     wire issue_done = (state == ISSUE) & ar_ready & ~(b_second_len != 5'd0 && !second);
@@ -299,10 +315,10 @@ module hia_tx_plan #(
                     state <= COMMIT;
                 COMMIT:
                     if (go) begin
-                        bw_valid <= 1'b1;
-                        ar_valid <= 1'b1;
+                        bw_valid <= ~p_close;
+                        ar_valid <= ~p_close;
                         alloc_ptr <= alloc_ptr + 3'd1;
-                        state <= ISSUE;
+                        state <= p_close ? CHECK : ISSUE;
                     end else if (stop) begin
                         bw_valid <= 1'b1;
                         state <= IDLE;
@@ -335,7 +351,7 @@ module hia_tx_plan #(
             w_seq <= w_seq + 4'd1;
         end else if (state == CHECK && run_sel && w_held && c_abandon) begin
             w_held <= 1'b0;
-        end else if (go) begin
+        end else if (go_read) begin
             w_held <= ~p_last;
         end
 
@@ -352,7 +368,7 @@ module hia_tx_plan #(
             w_remain <= {desc_data[79:64] == 16'd0, desc_data[79:64]};
             w_index <= 8'd0;
             w_irq <= desc_data[80];
-        end else if (go) begin
+        end else if (go_read) begin
             w_beat <= b_next_beat;
             w_remain <= b_next_remain;
             w_index <= b_next_index;
@@ -361,6 +377,7 @@ module hia_tx_plan #(
     // plan steps
     always @(posedge clk) begin
         if (state == CHECK) begin
+            p_close <= fresh_sel & open_now;
             p_last <= c_last;
             p_len <= c_len;
             p_cin <= c_cin;
@@ -372,7 +389,7 @@ module hia_tx_plan #(
             q_start <= s_start;
             q_wlast <= s_len_m1[7:4];
             q_cin <= s_cin;
-            q_flush <= s_flush;
+            q_flush <= s_flush & ~p_close;
         end
         if (state == SPLIT) begin
             b_first_len <= t_first;
@@ -380,7 +397,8 @@ module hia_tx_plan #(
             b_next_beat <= {w_beat[43:4] + 40'd1, w_beat[3:0]};
             b_next_remain <= w_remain - 17'd256;
             b_next_index <= w_index + 8'd1;
-            b_pdf <= p_last ? eof_sel : sof_sel;
+            b_pdf <= (p_last | p_close) ? eof_sel : sof_sel;
+            b_eof <= eof_sel;
             b_hopid <= hopid_sel;
         end
     end
@@ -389,7 +407,7 @@ module hia_tx_plan #(
     always @(posedge clk) begin
         bw_hot <= ring_hot;
         bw_seq <= w_seq;
-        if (go) begin
+        if (go_read) begin
             bw_held <= ~p_last;
             bw_data <= {w_irq, b_next_index, b_next_remain, w_offset, b_next_beat};
         end else begin
@@ -400,7 +418,7 @@ module hia_tx_plan #(
 
     // read requests
     always @(posedge clk)
-        if (go) begin
+        if (go_read) begin
             ar_addr <= {q_start, 4'd0};
             ar_len <= {3'd0, b_first_len - 5'd1};
         end else if (state == ISSUE && ar_ready && !second) begin
@@ -440,14 +458,17 @@ module hia_tx_plan #(
     assign alloc_offset = w_offset;
     assign alloc_seq = w_seq;
     assign alloc_two = b_second_len != 5'd0;
-    assign alloc_cin = q_cin;
+    assign alloc_cin = q_cin & ~p_close;
     assign alloc_flush = q_flush;
     assign alloc_index = w_index;
-    assign alloc_len = p_len[7:0];
-    assign alloc_wlast = q_wlast;
-    assign alloc_last = p_last;
+    assign alloc_len = p_close ? 8'd1 : p_len[7:0];
+    assign alloc_wlast = p_close ? 4'd0 : q_wlast;
+    assign alloc_last = p_last & ~p_close;
     assign alloc_irq = w_irq;
     assign alloc_pdf = b_pdf;
+    assign alloc_eof = b_eof;
     assign alloc_hopid = b_hopid;
+    assign alloc_close = p_close;
+    assign query_ring = ring;
 
 endmodule

@@ -14,6 +14,11 @@ module hia_tx_seg #(
     output [3:0] credit_take_ring,
     output credit_restore,
     output [3:0] credit_restore_ring,
+    output open_we,
+    output [3:0] open_ring,
+    output open_value,
+    output [3:0] query_ring,
+    input  query_open,
     input  [RINGS-1:0] desc_avail,
     output desc_req,
     output [3:0] desc_ring,
@@ -80,7 +85,9 @@ module hia_tx_seg #(
     wire               alloc_last;
     wire               alloc_irq;
     wire [3:0]         alloc_pdf;
+    wire [3:0]         alloc_eof;
     wire [10:0]        alloc_hopid;
+    wire               alloc_close;
     wire               plan_open;
     wire [RINGS-1:0]   plan_busy;
 
@@ -107,6 +114,7 @@ module hia_tx_seg #(
         .desc_data        (desc_data),
         .credit_take      (credit_take),
         .credit_take_ring (credit_take_ring),
+        .open_now         (query_open),
         .ar_valid         (ar_valid),
         .ar_ready         (ar_ready),
         .ar_addr          (ar_addr),
@@ -132,8 +140,11 @@ module hia_tx_seg #(
         .alloc_last       (alloc_last),
         .alloc_irq        (alloc_irq),
         .alloc_pdf        (alloc_pdf),
+        .alloc_eof        (alloc_eof),
         .alloc_hopid      (alloc_hopid),
+        .alloc_close      (alloc_close),
         .frame_open       (plan_open),
+        .query_ring       (query_ring),
         .busy             (plan_busy)
     );
 
@@ -151,6 +162,8 @@ module hia_tx_seg #(
     wire             fill_two;
     wire             fill_cin;
     wire             fill_flush;
+    wire             fill_close;
+    wire [7:0]       slot_reading;
     wire [2:0]       send_slot;
     wire [3:0]       send_ring;
     wire [3:0]       send_seq;
@@ -161,6 +174,8 @@ module hia_tx_seg #(
     wire             send_irq;
     wire [3:0]       send_pdf;
     wire [10:0]      send_hopid;
+    wire [3:0]       send_eof;
+    wire             send_close;
     wire             send_fail;
     wire             send_drop;
     wire [3:0]       check_ring;
@@ -186,7 +201,9 @@ module hia_tx_seg #(
         .alloc_last   (alloc_last),
         .alloc_irq    (alloc_irq),
         .alloc_pdf    (alloc_pdf),
+        .alloc_eof    (alloc_eof),
         .alloc_hopid  (alloc_hopid),
+        .alloc_close  (alloc_close),
         .status_we    (status_we),
         .status_slot  (status_slot),
         .status_fail  (status_fail),
@@ -200,6 +217,7 @@ module hia_tx_seg #(
         .fill_two     (fill_two),
         .fill_cin     (fill_cin),
         .fill_flush   (fill_flush),
+        .fill_close   (fill_close),
         .send_slot    (send_slot),
         .send_ring    (send_ring),
         .send_seq     (send_seq),
@@ -210,12 +228,15 @@ module hia_tx_seg #(
         .send_irq     (send_irq),
         .send_pdf     (send_pdf),
         .send_hopid   (send_hopid),
+        .send_eof     (send_eof),
+        .send_close   (send_close),
         .send_fail    (send_fail),
         .send_drop    (send_drop),
         .check_ring   (check_ring),
         .check_seq    (check_seq),
         .check_open   (check_open),
         .valid        (slot_valid),
+        .reading      (slot_reading),
         .busy         (slot_busy)
     );
 
@@ -241,6 +262,8 @@ module hia_tx_seg #(
         .info_two    (fill_two),
         .info_cin    (fill_cin),
         .info_flush  (fill_flush),
+        .info_close  (fill_close),
+        .unfilled    (slot_reading),
         .wr_en       (buf_wr_en),
         .wr_addr     (buf_wr_addr),
         .wr_data     (buf_wr_data),
@@ -304,6 +327,8 @@ module hia_tx_seg #(
         .info_irq            (send_irq),
         .info_pdf            (send_pdf),
         .info_hopid          (send_hopid),
+        .info_eof            (send_eof),
+        .info_close          (send_close),
         .info_fail           (send_fail),
         .info_drop           (send_drop),
         .free                (free),
@@ -313,6 +338,9 @@ module hia_tx_seg #(
         .rd_data             (buf_rd_data),
         .credit_restore      (credit_restore),
         .credit_restore_ring (credit_restore_ring),
+        .open_we             (open_we),
+        .open_ring           (open_ring),
+        .open_value          (open_value),
         .wb_valid            (wb_valid),
         .wb_ready            (wb_ready),
         .wb_ring             (wb_ring),

@@ -20,6 +20,8 @@ module hia_tx_send #(
     input                    info_irq,
     input      [3:0]         info_pdf,
     input      [10:0]        info_hopid,
+    input      [3:0]         info_eof,
+    input                    info_close,
     input                    info_fail,
     input                    info_drop,
     output                   free,
@@ -31,6 +33,10 @@ module hia_tx_send #(
 
     output reg               credit_restore,
     output reg [3:0]         credit_restore_ring,
+
+    output reg               open_we,
+    output reg [3:0]         open_ring,
+    output reg               open_value,
 
     output reg               wb_valid,
     input                    wb_ready,
@@ -85,6 +91,8 @@ module hia_tx_send #(
     reg        h_irq;
     reg [3:0]  h_pdf;
     reg [10:0] h_hopid;
+    reg [3:0]  h_eof;
+    reg        h_close;
     reg        h_fail;
     reg        h_drop;
 
@@ -95,8 +103,13 @@ module hia_tx_send #(
     wire wb_room = wbq_count != 3'd4;
     reg  run_head;
 
-    wire skip_slot = head_avail & ~in_packet & (h_fail | h_drop);
+    // a failed packet after the first of its frame goes out as a closing packet instead: the ring's EOF
+    // code, one zero byte, and the credit that it already took
+    wire convert = h_fail & (h_index != 8'd0);
+    wire cut = h_close | convert;
+    wire skip_slot = head_avail & ~in_packet & (h_fail & ~convert | h_drop);
     wire need_wb = h_fail & run_head;
+    wire header_wb = convert ? need_wb : h_last;
     // an error writeback waits until the frame's earlier packets have left, as a finished frame's does
     wire do_skip = skip_slot & (~need_wb | wb_room & (space == SPACE));
     // a one-word packet completed last cycle still has its word in the write pipeline
@@ -104,9 +117,14 @@ module hia_tx_send #(
     reg [2:0] just_done_slot;
     wire      wait_write = just_done & (just_done_slot == send_ptr[2:0]) & (h_wlast == 4'd0);
 
-    wire do_header = head_avail & ~in_packet & ~h_fail & ~h_drop & ~wait_write & space_ok & (~h_last | wb_room);
+    wire [7:0] out_len = cut ? 8'd1 : h_len;
+    wire [3:0] out_wlast = cut ? 4'd0 : h_wlast;
+    wire [3:0] out_pdf = cut ? h_eof : h_pdf;
+
+    wire do_header = head_avail & ~in_packet & ~(h_fail & ~convert) & ~h_drop & ~wait_write & space_ok &
+                     (~header_wb | wb_room);
     wire do_word = in_packet & space_ok;
-    wire word_last = word == h_wlast;
+    wire word_last = word == out_wlast;
     wire advance = do_skip | (do_word & word_last);
     wire launch = do_header | do_word;
 
@@ -127,6 +145,8 @@ module hia_tx_send #(
         h_irq <= info_irq;
         h_pdf <= info_pdf;
         h_hopid <= info_hopid;
+        h_eof <= info_eof;
+        h_close <= info_close;
         // status written in this cycle is not yet in the slot table
         if (status_we && status_slot == send_next[2:0]) begin
             h_fail <= status_fail;
@@ -163,6 +183,27 @@ module hia_tx_send #(
         if (do_skip)
             credit_restore_ring <= h_ring;
 
+    // frame state at the receiver, by the code of each header sent
+    always @(posedge clk)
+        if (rst)
+            open_we <= 1'b0;
+        else
+            open_we <= do_header;
+
+    always @(posedge clk) begin
+        open_ring <= h_ring;
+        open_value <= ~cut & ~h_last;
+    end
+
+    reg packet_frame;
+    reg packet_cut;
+
+    always @(posedge clk)
+        if (do_header) begin
+            packet_frame <= header_wb;
+            packet_cut <= cut;
+        end
+
     always @(posedge clk) begin
         if (rst)
             just_done <= 1'b0;
@@ -172,24 +213,27 @@ module hia_tx_send #(
     end
 
     // read pipeline: launch, macro, capture
-    wire [23:0] header_bits = {h_pdf, 1'b0, h_hopid, h_len};
+    wire [23:0] header_bits = {out_pdf, 1'b0, h_hopid, out_len};
 
     reg        l0_valid;
     reg        l0_header;
     reg        l0_last;
     reg        l0_frame;
+    reg        l0_zero;
     reg [3:0]  l0_ring;
     reg [31:0] l0_word;
     reg        l1_valid;
     reg        l1_header;
     reg        l1_last;
     reg        l1_frame;
+    reg        l1_zero;
     reg [3:0]  l1_ring;
     reg [31:0] l1_word;
     reg        l2_valid;
     reg        l2_header;
     reg        l2_last;
     reg        l2_frame;
+    reg        l2_zero;
     reg [3:0]  l2_ring;
     reg [31:0] l2_word;
 
@@ -200,7 +244,7 @@ module hia_tx_send #(
             l1_valid <= 1'b0;
             l2_valid <= 1'b0;
         end else begin
-            rd_en <= do_word;
+            rd_en <= do_word & ~packet_cut;
             l0_valid <= launch;
             l1_valid <= l0_valid;
             l2_valid <= l1_valid;
@@ -208,22 +252,25 @@ module hia_tx_send #(
         rd_addr <= {send_ptr[2:0], word};
         l0_header <= do_header;
         l0_last <= do_word & word_last;
-        l0_frame <= h_last;
+        l0_frame <= packet_frame;
+        l0_zero <= packet_cut;
         l0_ring <= h_ring;
         l0_word <= {header_bits, hec(header_bits)};
         l1_header <= l0_header;
         l1_last <= l0_last;
         l1_frame <= l0_frame;
+        l1_zero <= l0_zero;
         l1_ring <= l0_ring;
         l1_word <= l0_word;
         l2_header <= l1_header;
         l2_last <= l1_last;
         l2_frame <= l1_frame;
+        l2_zero <= l1_zero;
         l2_ring <= l1_ring;
         l2_word <= l1_word;
     end
 
-    wire [127:0] l2_data = l2_header ? {96'd0, l2_word} : rd_data;
+    wire [127:0] l2_data = l2_header ? {96'd0, l2_word} : (l2_zero ? 128'd0 : rd_data);
 
     // output queue behind the port register; entry: data, last, frame end, ring
     localparam QW = 134;
@@ -269,7 +316,7 @@ module hia_tx_send #(
     end
 
     // writeback queue; an entry waits for its frame's last beat to leave and for the frame's reads to end
-    localparam WW = 27;
+    localparam WW = 28;
 
     reg [WW-1:0] wbq [0:3];
     reg [1:0]    wbq_head;
@@ -281,13 +328,15 @@ module hia_tx_send #(
     wire [8:0]    ok_count_high = {1'b0, h_index} + {8'd0, h_len == 8'd0};
     wire [16:0]   ok_count = {ok_count_high, h_len};
     wire [16:0]   err_count = {1'b0, h_index, 8'd0};
-    wire          wbq_push = (do_header & h_last) | (do_skip & need_wb);
-    wire [WW-1:0] wbq_entry = do_header ? {h_seq, h_irq, 1'b0, ok_count, h_ring}
-                                        : {h_seq, h_irq, 1'b1, err_count, h_ring};
+    // an entry pushed with a header waits for that packet to leave, one pushed with a skip does not
+    wire          wbq_push = (do_header & header_wb) | (do_skip & need_wb);
+    wire [WW-1:0] wbq_entry = do_header ? {1'b1, h_seq, h_irq, convert, convert ? err_count : ok_count, h_ring}
+                                        : {1'b0, h_seq, h_irq, 1'b1, err_count, h_ring};
     wire [WW-1:0] wbq_first = wbq[wbq_head];
     wire          wbq_first_err = wbq_first[21];
+    wire          wbq_first_after = wbq_first[27];
     wire          frame_left = pop_out & out_frame;
-    wire          wbq_ready = (wbq_count != 3'd0) & (wbq_first_err | frames_out != 3'd0)
+    wire          wbq_ready = (wbq_count != 3'd0) & (~wbq_first_after | frames_out != 3'd0)
                             & head_checked & ~head_open;
     wire          wb_load = wbq_ready & (~wb_valid | wb_ready);
 
@@ -320,7 +369,7 @@ module hia_tx_send #(
             if (wb_load)
                 wbq_head <= wbq_head + 2'd1;
             wbq_count <= wbq_count + {2'd0, wbq_push} - {2'd0, wb_load};
-            frames_out <= frames_out + {2'd0, frame_left} - {2'd0, wb_load & ~wbq_first_err};
+            frames_out <= frames_out + {2'd0, frame_left} - {2'd0, wb_load & wbq_first_after};
             if (wb_load)
                 wb_valid <= 1'b1;
             else if (wb_ready)

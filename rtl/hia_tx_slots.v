@@ -19,7 +19,9 @@ module hia_tx_slots #(
     input                    alloc_last,
     input                    alloc_irq,
     input      [3:0]         alloc_pdf,
+    input      [3:0]         alloc_eof,
     input      [10:0]        alloc_hopid,
+    input                    alloc_close,
 
     input                    status_we,
     input      [2:0]         status_slot,
@@ -36,6 +38,7 @@ module hia_tx_slots #(
     output                   fill_two,
     output                   fill_cin,
     output                   fill_flush,
+    output                   fill_close,
 
     input      [2:0]         send_slot,
     output     [3:0]         send_ring,
@@ -47,6 +50,8 @@ module hia_tx_slots #(
     output                   send_irq,
     output     [3:0]         send_pdf,
     output     [10:0]        send_hopid,
+    output     [3:0]         send_eof,
+    output                   send_close,
     output                   send_fail,
     output                   send_drop,
 
@@ -55,20 +60,21 @@ module hia_tx_slots #(
     output                   check_open,
 
     output reg [7:0]         valid,
+    output reg [7:0]         reading,
     output reg [RINGS-1:0]   busy
 );
 
-    // fill word: ring 3:0, offset 7:4, seq 11:8, two 12, cin 13, flush 14
-    // send word: index 7:0, len 15:8, wlast 19:16, last 20, irq 21, pdf 25:22, hopid 36:26
-    localparam FW = 15;
-    localparam SW = 37;
+    // fill word: ring 3:0, offset 7:4, seq 11:8, two 12, cin 13, flush 14, close 15
+    // send word: index 7:0, len 15:8, wlast 19:16, last 20, irq 21, pdf 25:22, hopid 36:26, eof 40:37
+    localparam FW = 16;
+    localparam SW = 41;
     localparam IW = FW + SW;
 
     integer i;
 
-    wire [IW-1:0] alloc_word = {alloc_hopid, alloc_pdf, alloc_irq, alloc_last, alloc_wlast, alloc_len,
-                                alloc_index, alloc_flush, alloc_cin, alloc_two, alloc_seq, alloc_offset,
-                                alloc_ring};
+    wire [IW-1:0] alloc_word = {alloc_eof, alloc_hopid, alloc_pdf, alloc_irq, alloc_last, alloc_wlast, alloc_len,
+                                alloc_index, alloc_close, alloc_flush, alloc_cin, alloc_two, alloc_seq,
+                                alloc_offset, alloc_ring};
 
     wire [8*FW-1:0] fill_info;
     wire [8*SW-1:0] send_info;
@@ -109,7 +115,6 @@ module hia_tx_slots #(
         end
 
     // slots whose read data has not all arrived
-    reg [7:0] reading;
 
     always @(posedge clk)
         if (rst) begin
@@ -146,6 +151,7 @@ module hia_tx_slots #(
     assign fill_two = fill_word[12];
     assign fill_cin = fill_word[13];
     assign fill_flush = fill_word[14];
+    assign fill_close = fill_word[15];
 
     assign send_ring = fill_info[send_slot*FW +: 4];
     assign send_seq = fill_info[send_slot*FW+8 +: 4];
@@ -156,6 +162,8 @@ module hia_tx_slots #(
     assign send_irq = send_word[21];
     assign send_pdf = send_word[25:22];
     assign send_hopid = send_word[36:26];
+    assign send_eof = send_word[40:37];
+    assign send_close = fill_info[send_slot*FW+15];
     assign send_fail = fail_q[send_slot];
     assign send_drop = drop_q[send_slot];
 
