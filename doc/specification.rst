@@ -178,7 +178,8 @@ Ring manager
 ~~~~~~~~~~~~
 
 The ring manager holds the registers behind APB and the state of every ring: TAIL, HEAD, the writeback pointer,
-CTRL, HOP, MOD and STATUS, a register copy of SIZE, the moderation timer and the 8-bit transmit credit counter.
+CTRL, HOP, MOD and STATUS, a register copy of SIZE and the moderation timer. Transmit credits are kept apart
+from the rings, in credit records (below).
 BASE and SIZE sit in the 32x46 memory, transmit ring n at word n and receive ring n at word 16 + n, and are
 written with the memory's bit mask so that BASE_LO and BASE_HI can be written apart.
 
@@ -192,8 +193,21 @@ the registered eligibility flags that made the pick lag the update by a cycle. T
 shows that the hold-out alone does not prevent a second send on one credit. A credit return and a
 credit use of one counter in one cycle are merged arithmetically.
 
-Transmit credits arrive on ``sw_tx_crd_valid`` and ``sw_tx_crd_hopid``. The port is registered, the HopID is
-compared with the enabled transmit rings in the next cycle, and the counter is updated in the cycle after.
+Transmit credits belong to a HopID, because the switch keeps them over a disable, an enable or a move of
+the HopID to another ring. The credit unit (``hia_ring_mgr_credit``) holds ``RINGS`` records, each with a
+HopID, a valid bit, an 8-bit count and an OPEN bit, and every transmit ring points to one record by a 4-bit
+index. Records are cleared only by reset. A credit on ``sw_tx_crd_valid`` and ``sw_tx_crd_hopid`` is registered,
+compared with the HopID of every valid record in the next cycle, and counted in the cycle after. It is dropped
+into TX_CRD_DROP only when no record holds its HopID or the count is 255. Takes, restores and the send side's
+updates of OPEN reach the record through the ring's index.
+
+An enable of a transmit ring starts a walk over the records, one record a cycle, that links the ring to the
+record of its HopID. Without one, the walk takes the first free record (no credits, no open frame, and no
+enabled or busy ring linked to it), else the ring's previous record, else the first record that no enabled or
+busy ring uses, and makes it a record of the new HopID with count 0. Credits and open frames of a record taken
+this way are lost, not counted in TX_CRD_DROP. Credits for the new HopID that arrive during the walk are kept
+in a side counter and become the record's first count, so none is lost or counted twice. The walk takes at
+most ``RINGS`` + 3 cycles, and the ring sends nothing until it is linked. Enables that meet a walk wait for it.
 
 The ring manager also owns the writeback engine. The transmit segmenter and the receive path hand it a ring, a
 status word and the descriptor's IRQ flag. It reads the ring's base from the memory, writes the status to
@@ -243,6 +257,15 @@ A packet is sent only when its slot is complete, so the stream never stalls mid-
 the ring's PDF code, HopID, the payload length and the HEC. The buffer read is registered and an output slice
 drives ``sw_tx_*``. After the frame's last packet the descriptor is handed to the writeback engine.
 
+A frame whose first packet has left is always ended at the receiver. The send side records in the HopID's
+credit record whether its last header left a frame open (any code but the last packet's EOF_PDF). A failed
+read in packet k > 0 turns that packet into a closing packet at the send side: a header with the ring's
+EOF_PDF and Length 1, and one zero payload beat, on the credit that the packet took. The descriptor is written
+back with ERR and COUNT = 256 k once the closing packet has left. The planner marks a ring fresh at its enable,
+and before the first packet of a fresh ring it commits a closing packet without a read if the record holds an
+open frame (a disable or an error stopped a frame). The fill side completes such a slot as soon as it is the
+oldest, and it takes one credit.
+
 Receive path
 ~~~~~~~~~~~~
 
@@ -286,6 +309,14 @@ latency plus about 38 cycles: 16 of fill, 3 of alignment, 17 of sending and 2 in
 port. Eight slots therefore sustain 17 cycles per packet up to a read latency of 8 x 17 - 38 = 98 cycles. The
 interface states 96 cycles, counted from the AR handshake to the first R beat, and the same for write
 responses from the last W beat.
+
+With AXI responses after up to 96 cycles, transmit of one-packet frames of 256 bytes still runs at 17 cycles
+per packet. A slot is held 96 + 36 = 132 cycles, under the 136 that eight slots cover. The transmit writeback
+queue holds an entry only until its packet leaves, not until the B response. The writeback engine keeps 16
+tags until their B responses, and a writeback is held for about 96 + 20 = 116 cycles, so at one writeback
+every 17 cycles it needs 7 tags alone and 13 with both directions at 18 cycles per packet. The prefetcher keeps
+16 fetch tags and one fetch per ring, and each fetch serves up to four frames. None of these limits transmit,
+and the bench measured 17.00 cycles per packet with read and write responses after 40, 60 and 96 cycles.
 
 When every transmit ring holds a single credit, every packet suspends its frame. The per-ring leftover register
 keeps a frame of L bytes to at most ceil(L / 16) + 1 read beats, so the budget above still holds.
