@@ -1,0 +1,980 @@
+`timescale 1ns/1ps
+
+module hia_tb_extra;
+
+  import hia_extra::*;
+
+  real period_ns;
+  string test;
+  int latency;
+  int rings;
+  longint watchdog_cycles = 60000;
+  bit finishing = 0;
+
+  logic clk = 0;
+  logic pclk = 0;
+  logic rst_n = 0;
+  logic presetn = 0;
+
+  wire  [16:0]  scan_out;
+  wire  [3:0]   axi_awid;
+  wire  [47:0]  axi_awaddr;
+  wire  [7:0]   axi_awlen;
+  wire  [2:0]   axi_awsize;
+  wire  [1:0]   axi_awburst;
+  wire          axi_awlock;
+  wire  [3:0]   axi_awcache;
+  wire  [2:0]   axi_awprot;
+  wire  [3:0]   axi_awqos;
+  wire          axi_awvalid;
+  wire          axi_awready;
+  wire  [127:0] axi_wdata;
+  wire  [15:0]  axi_wstrb;
+  wire          axi_wlast;
+  wire          axi_wvalid;
+  wire          axi_wready;
+  wire  [3:0]   axi_bid;
+  wire  [1:0]   axi_bresp;
+  wire          axi_bvalid;
+  wire          axi_bready;
+  wire  [3:0]   axi_arid;
+  wire  [47:0]  axi_araddr;
+  wire  [7:0]   axi_arlen;
+  wire  [2:0]   axi_arsize;
+  wire  [1:0]   axi_arburst;
+  wire          axi_arlock;
+  wire  [3:0]   axi_arcache;
+  wire  [2:0]   axi_arprot;
+  wire  [3:0]   axi_arqos;
+  wire          axi_arvalid;
+  wire          axi_arready;
+  wire  [3:0]   axi_rid;
+  wire  [127:0] axi_rdata;
+  wire  [1:0]   axi_rresp;
+  wire          axi_rlast;
+  wire          axi_rvalid;
+  wire          axi_rready;
+  wire          sw_tx_valid;
+  wire          sw_tx_ready;
+  wire  [127:0] sw_tx_data;
+  wire          sw_tx_last;
+  wire          sw_tx_crd_valid;
+  wire  [10:0]  sw_tx_crd_hopid;
+  wire          sw_rx_valid;
+  wire          sw_rx_ready;
+  wire  [127:0] sw_rx_data;
+  wire          sw_rx_last;
+  wire          sw_rx_crd_valid;
+  wire  [10:0]  sw_rx_crd_hopid;
+  wire  [31:0]  apb_prdata;
+  wire          apb_pready;
+  wire          apb_pslverr;
+  wire  [31:0]  irq;
+
+  logic         apb_psel = 0;
+  logic         apb_penable = 0;
+  logic         apb_pwrite = 0;
+  logic [11:0]  apb_paddr = 0;
+  logic [31:0]  apb_pwdata = 0;
+  logic [3:0]   apb_pstrb = 0;
+
+  // tasks set these and the pins follow on the falling edge of pclk, because Verilator does not settle the
+  // design's logic after a write from a task
+  logic         psel_next = 0;
+  logic         penable_next = 0;
+  logic         pwrite_next = 0;
+  logic [11:0]  paddr_next = 0;
+  logic [31:0]  pwdata_next = 0;
+
+  always @(negedge pclk) begin
+    apb_psel <= psel_next;
+    apb_penable <= penable_next;
+    apb_pwrite <= pwrite_next;
+    apb_paddr <= paddr_next;
+    apb_pwdata <= pwdata_next;
+    apb_pstrb <= pwrite_next ? 4'hf : 4'h0;
+  end
+
+  hia dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .pclk            (pclk),
+    .presetn         (presetn),
+    .test_mode       (1'b0),
+    .scan_en         (1'b0),
+    .scan_in         (17'd0),
+    .scan_out        (scan_out),
+    .axi_awid        (axi_awid),
+    .axi_awaddr      (axi_awaddr),
+    .axi_awlen       (axi_awlen),
+    .axi_awsize      (axi_awsize),
+    .axi_awburst     (axi_awburst),
+    .axi_awlock      (axi_awlock),
+    .axi_awcache     (axi_awcache),
+    .axi_awprot      (axi_awprot),
+    .axi_awqos       (axi_awqos),
+    .axi_awvalid     (axi_awvalid),
+    .axi_awready     (axi_awready),
+    .axi_wdata       (axi_wdata),
+    .axi_wstrb       (axi_wstrb),
+    .axi_wlast       (axi_wlast),
+    .axi_wvalid      (axi_wvalid),
+    .axi_wready      (axi_wready),
+    .axi_bid         (axi_bid),
+    .axi_bresp       (axi_bresp),
+    .axi_bvalid      (axi_bvalid),
+    .axi_bready      (axi_bready),
+    .axi_arid        (axi_arid),
+    .axi_araddr      (axi_araddr),
+    .axi_arlen       (axi_arlen),
+    .axi_arsize      (axi_arsize),
+    .axi_arburst     (axi_arburst),
+    .axi_arlock      (axi_arlock),
+    .axi_arcache     (axi_arcache),
+    .axi_arprot      (axi_arprot),
+    .axi_arqos       (axi_arqos),
+    .axi_arvalid     (axi_arvalid),
+    .axi_arready     (axi_arready),
+    .axi_rid         (axi_rid),
+    .axi_rdata       (axi_rdata),
+    .axi_rresp       (axi_rresp),
+    .axi_rlast       (axi_rlast),
+    .axi_rvalid      (axi_rvalid),
+    .axi_rready      (axi_rready),
+    .sw_tx_valid     (sw_tx_valid),
+    .sw_tx_ready     (sw_tx_ready),
+    .sw_tx_data      (sw_tx_data),
+    .sw_tx_last      (sw_tx_last),
+    .sw_tx_crd_valid (sw_tx_crd_valid),
+    .sw_tx_crd_hopid (sw_tx_crd_hopid),
+    .sw_rx_valid     (sw_rx_valid),
+    .sw_rx_ready     (sw_rx_ready),
+    .sw_rx_data      (sw_rx_data),
+    .sw_rx_last      (sw_rx_last),
+    .sw_rx_crd_valid (sw_rx_crd_valid),
+    .sw_rx_crd_hopid (sw_rx_crd_hopid),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (apb_pwrite),
+    .apb_paddr       (apb_paddr),
+    .apb_pwdata      (apb_pwdata),
+    .apb_pstrb       (apb_pstrb),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr),
+    .irq             (irq)
+  );
+
+  hia_tb_extra_axi u_axi (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .awid    (axi_awid),
+    .awaddr  (axi_awaddr),
+    .awlen   (axi_awlen),
+    .awsize  (axi_awsize),
+    .awvalid (axi_awvalid),
+    .awready (axi_awready),
+    .wdata   (axi_wdata),
+    .wstrb   (axi_wstrb),
+    .wlast   (axi_wlast),
+    .wvalid  (axi_wvalid),
+    .wready  (axi_wready),
+    .bid     (axi_bid),
+    .bresp   (axi_bresp),
+    .bvalid  (axi_bvalid),
+    .bready  (axi_bready),
+    .arid    (axi_arid),
+    .araddr  (axi_araddr),
+    .arlen   (axi_arlen),
+    .arsize  (axi_arsize),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .rid     (axi_rid),
+    .rdata   (axi_rdata),
+    .rresp   (axi_rresp),
+    .rlast   (axi_rlast),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready)
+  );
+
+  hia_tb_extra_switch u_sw (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .tx_valid     (sw_tx_valid),
+    .tx_ready     (sw_tx_ready),
+    .tx_data      (sw_tx_data),
+    .tx_last      (sw_tx_last),
+    .tx_crd_valid (sw_tx_crd_valid),
+    .tx_crd_hopid (sw_tx_crd_hopid),
+    .rx_valid     (sw_rx_valid),
+    .rx_ready     (sw_rx_ready),
+    .rx_data      (sw_rx_data),
+    .rx_last      (sw_rx_last),
+    .rx_crd_valid (sw_rx_crd_valid),
+    .rx_crd_hopid (sw_rx_crd_hopid)
+  );
+
+  // clocks
+
+  initial begin
+    int period_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.943;
+    period_ps = int'(period_ns * 1000.0);
+    forever begin
+      #((period_ps / 2) * 1ps) clk = 1;
+      #((period_ps - period_ps / 2) * 1ps) clk = 0;
+    end
+  end
+
+  initial begin
+    #1.237ns;
+    forever #2.5ns pclk = ~pclk;
+  end
+
+  // the cycle count moves on the falling edge, so every model reads one value at the rising edge
+  always @(negedge clk) begin
+    cycle++;
+    if (errors > 0 && !keep_going && !finishing) begin
+      finishing = 1;
+      $fatal(1, "BENCH FAIL %0d errors in test %s", errors, test);
+    end
+    if (cycle > watchdog_cycles && !finishing) begin
+      finishing = 1;
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test, watchdog_cycles));
+      $fatal(1, "BENCH FAIL watchdog");
+    end
+  end
+
+  // apb
+
+  task automatic apb(input bit write, input bit [11:0] addr, input bit [31:0] wdata, output bit [31:0] rdata,
+                     output bit err);
+    int waits;
+    rdata = 0;
+    err = 0;
+    @(posedge pclk);
+    psel_next <= 1;
+    penable_next <= 0;
+    pwrite_next <= write;
+    paddr_next <= addr;
+    pwdata_next <= wdata;
+    @(posedge pclk);
+    penable_next <= 1;
+    waits = 0;
+    forever begin
+      @(negedge pclk);
+      if (apb_pready === 1'b1) begin
+        rdata = apb_prdata;
+        err = apb_pslverr;
+        @(posedge pclk);
+        break;
+      end
+      waits++;
+      if (waits > 400) begin
+        fail($sformatf("APB access to %03h without PREADY", addr));
+        break;
+      end
+    end
+    psel_next <= 0;
+    penable_next <= 0;
+  endtask
+
+  task automatic wr(input bit [11:0] addr, input bit [31:0] data);
+    bit [31:0] rdata;
+    bit err;
+    apb(1, addr, data, rdata, err);
+    if (err)
+      fail($sformatf("write %03h = %08h failed with PSLVERR", addr, data));
+  endtask
+
+  task automatic rd(input bit [11:0] addr, output bit [31:0] data);
+    bit err;
+    apb(0, addr, 0, data, err);
+    if (err)
+      fail($sformatf("read %03h failed with PSLVERR", addr));
+  endtask
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  // rings: direction 0 transmit, 1 receive
+
+  localparam bit [4:0] BASE_LO = 5'h00;
+  localparam bit [4:0] BASE_HI = 5'h04;
+  localparam bit [4:0] CTRL = 5'h08;
+  localparam bit [4:0] HOP = 5'h0C;
+  localparam bit [4:0] TAIL = 5'h10;
+  localparam bit [4:0] STATUS = 5'h18;
+  localparam bit [11:0] RX_OVERRUN = 12'h40C;
+  localparam bit [11:0] TX_CRD_DROP = 12'h410;
+
+  bit [47:0] ring_base [2][MAX_RINGS];
+  int ring_size [2][MAX_RINGS];
+  longint ring_posted [2][MAX_RINGS];
+  bit [47:0] rx_buffer [MAX_RINGS][int];
+
+  function automatic string ring_name(int dir);
+    if (dir)
+      return "receive";
+    return "transmit";
+  endfunction
+
+  function automatic bit [11:0] reg_addr(int dir, int n, bit [4:0] offset);
+    return 12'(dir * 'h200 + n * 'h20) + 12'(offset);
+  endfunction
+
+  function automatic bit [47:0] desc_addr(int dir, int n, longint k);
+    return ring_base[dir][n] + 48'(16 * (k % ring_size[dir][n]));
+  endfunction
+
+  function automatic bit [31:0] ctrl_value(int dir, int n, bit enable);
+    return {19'd0, 5'(dir * 16 + n), 7'd0, enable};
+  endfunction
+
+  task automatic set_hop(int dir, int n, bit [10:0] hop, bit [3:0] sof, bit [3:0] eof);
+    wr(reg_addr(dir, n, HOP), {8'd0, eof, sof, 5'd0, hop});
+  endtask
+
+  task automatic program_ring(int dir, int n, bit [10:0] hop, bit [3:0] sof, bit [3:0] eof, int size_code);
+    bit [47:0] base;
+    ring_size[dir][n] = 4 << size_code;
+    base = alloc(16 * ring_size[dir][n], 64);
+    ring_base[dir][n] = base;
+    wr(reg_addr(dir, n, BASE_LO), {base[31:6], 6'd0});
+    wr(reg_addr(dir, n, BASE_HI), {12'd0, 4'(size_code), base[47:32]});
+    set_hop(dir, n, hop, sof, eof);
+  endtask
+
+  task automatic enable_ring(int dir, int n);
+    ring_posted[dir][n] = 0;
+    wr(reg_addr(dir, n, CTRL), ctrl_value(dir, n, 1));
+  endtask
+
+  task automatic disable_ring(int dir, int n);
+    wr(reg_addr(dir, n, CTRL), ctrl_value(dir, n, 0));
+  endtask
+
+  task automatic wait_idle(int dir, int n);
+    bit [31:0] s;
+    longint start;
+    start = cycle;
+    forever begin
+      rd(reg_addr(dir, n, STATUS), s);
+      if (s[1])
+        break;
+      if (cycle - start > 5000) begin
+        fail($sformatf("%s ring %0d not IDLE 5000 cycles after its disable", ring_name(dir), n));
+        break;
+      end
+      wait_cycles(16);
+    end
+  endtask
+
+  task automatic check_credit(int n, int expected, string when);
+    bit [31:0] s;
+    rd(reg_addr(0, n, STATUS), s);
+    if (s[15:8] != 8'(expected))
+      fail($sformatf("transmit ring %0d STATUS.CREDIT %0d %s, expected %0d", n, s[15:8], when, expected));
+  endtask
+
+  task automatic check_global(bit [11:0] addr, string name, int expected);
+    bit [31:0] v;
+    rd(addr, v);
+    if (v != 32'(expected))
+      fail($sformatf("%s reads %0d, expected %0d", name, v, expected));
+  endtask
+
+  // descriptors
+
+  function automatic bit [127:0] descriptor(bit [47:0] addr, int len);
+    return {32'd0, 16'd0, 16'(len), 16'd0, addr};
+  endfunction
+
+  function automatic bit [47:0] tx_frame(int len, int offset);
+    bit [47:0] a;
+    a = alloc(len + 16, 256) + 48'(offset);
+    for (int i = 0; i < len; i++)
+      mem_set_byte(a + 48'(i), 8'(rnd()));
+    return a;
+  endfunction
+
+  task automatic post_tx(int n, bit [47:0] addrs[$], int lens[$]);
+    foreach (addrs[i]) begin
+      mem_write(desc_addr(0, n, ring_posted[0][n]), descriptor(addrs[i], lens[i]), '1);
+      ring_posted[0][n]++;
+    end
+    wr(reg_addr(0, n, TAIL), 32'(ring_posted[0][n] % ring_size[0][n]));
+  endtask
+
+  task automatic post_rx(int n, int count, int len);
+    bit [47:0] a;
+    for (int i = 0; i < count; i++) begin
+      a = alloc(len, 256);
+      rx_buffer[n][ring_posted[1][n]] = a;
+      mem_write(desc_addr(1, n, ring_posted[1][n]), descriptor(a, len), '1);
+      ring_posted[1][n]++;
+    end
+    wr(reg_addr(1, n, TAIL), 32'(ring_posted[1][n] % ring_size[1][n]));
+  endtask
+
+  function automatic bit [31:0] status_of(int dir, int n, longint k);
+    bit [127:0] d;
+    d = mem_read(desc_addr(dir, n, k));
+    return d[127:96];
+  endfunction
+
+  task automatic wait_writeback(int dir, int n, longint k, int limit);
+    longint start;
+    start = cycle;
+    while (!status_of(dir, n, k)[31]) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("%s ring %0d descriptor %0d not written back within %0d cycles",
+                       ring_name(dir), n, k, limit));
+        return;
+      end
+      wait_cycles(8);
+    end
+  endtask
+
+  task automatic check_writeback(int dir, int n, longint k, bit err, bit eof, int count);
+    bit [31:0] s;
+    bit [31:0] expected;
+    wait_writeback(dir, n, k, 4000);
+    s = status_of(dir, n, k);
+    expected = {1'b1, err, eof, 12'd0, 17'(count)};
+    if (s != expected)
+      fail($sformatf("%s ring %0d descriptor %0d written back %08h, expected %08h (DONE, ERR %0d, EOF %0d, COUNT %0d)",
+                     ring_name(dir), n, k, s, expected, err, eof, count));
+  endtask
+
+  // receive frames: one frame into one buffer
+
+  function automatic void append_mem(ref byte unsigned bytes[$], input bit [47:0] addr, input int len);
+    for (int i = 0; i < len; i++)
+      bytes.push_back(mem_byte(addr + 48'(i)));
+  endfunction
+
+  task automatic check_rx_frame(int n, longint k, byte unsigned expected[$]);
+    bit [47:0] a;
+    int wrong;
+    check_writeback(1, n, k, 0, 1, expected.size());
+    a = rx_buffer[n][k];
+    wrong = 0;
+    foreach (expected[i])
+      if (mem_byte(a + 48'(i)) != expected[i]) begin
+        if (wrong == 0)
+          fail($sformatf("receive ring %0d descriptor %0d byte %0d is %02h, expected %02h", n, k, i,
+                         mem_byte(a + 48'(i)), expected[i]));
+        wrong++;
+      end
+  endtask
+
+  task automatic send_frame(int h, bit [3:0] sof, bit [3:0] eof, byte unsigned bytes[$]);
+    byte unsigned data[];
+    int len;
+    data = new[bytes.size()];
+    foreach (bytes[i])
+      data[i] = bytes[i];
+    for (int from = 0; from < bytes.size(); from += 256) begin
+      len = bytes.size() - from < 256 ? bytes.size() - from : 256;
+      send_rx(h, from + len == bytes.size() ? eof : sof, data, from, len);
+    end
+  endtask
+
+  function automatic void random_bytes(ref byte unsigned bytes[$], input int len);
+    bytes.delete();
+    for (int i = 0; i < len; i++)
+      bytes.push_back(8'(rnd()));
+  endfunction
+
+  task automatic wait_held(int h, int limit, string what);
+    longint start;
+    start = cycle;
+    while (rx_held[h] < 1) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: no receive credit under HopID %03h within %0d cycles", what, h, limit));
+        return;
+      end
+      wait_cycles(4);
+    end
+  endtask
+
+  task automatic expect_held(int h, int count, string what);
+    if (rx_held[h] != count)
+      fail($sformatf("%s: switch holds %0d receive credits under HopID %03h, expected %0d", what, rx_held[h], h,
+                     count));
+  endtask
+
+  // transmit packets
+
+  task automatic wait_tx(int h, int count, int limit);
+    longint start;
+    start = cycle;
+    while (tx_log[h].size() < count) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("%0d transmit packets on HopID %03h within %0d cycles, expected %0d", tx_log[h].size(), h,
+                       limit, count));
+        return;
+      end
+      wait_cycles(4);
+    end
+  endtask
+
+  task automatic wait_returns(int limit);
+    longint start;
+    start = cycle;
+    while (tx_due.size() > 0 && cycle - start < limit)
+      wait_cycles(4);
+    wait_cycles(40);
+  endtask
+
+  function automatic bit packet_there(int h, int k);
+    if (k < tx_log[h].size())
+      return 1;
+    fail($sformatf("transmit packet %0d on HopID %03h missing, %0d sent", k, h, tx_log[h].size()));
+    return 0;
+  endfunction
+
+  task automatic check_packet(int h, int k, bit [3:0] pdf, bit [47:0] addr, int len);
+    packet_c p;
+    if (!packet_there(h, k))
+      return;
+    p = tx_log[h][k];
+    if (p.len != len || p.pdf != pdf) begin
+      fail($sformatf("transmit packet %0d on HopID %03h has Length %0d and PDF %01h, expected %0d and %01h", k, h,
+                     p.len, p.pdf, len, pdf));
+      return;
+    end
+    for (int i = 0; i < len; i++)
+      if (p.data[i] != mem_byte(addr + 48'(i))) begin
+        fail($sformatf("transmit packet %0d on HopID %03h byte %0d is %02h, expected %02h", k, h, i, p.data[i],
+                       mem_byte(addr + 48'(i))));
+        return;
+      end
+  endtask
+
+  task automatic check_closing(int h, int k, bit [3:0] eof);
+    packet_c p;
+    if (!packet_there(h, k))
+      return;
+    p = tx_log[h][k];
+    if (p.len != 1 || p.pdf != eof) begin
+      fail($sformatf("transmit packet %0d on HopID %03h has Length %0d and PDF %01h, expected the closing packet (Length 1, PDF %01h)",
+                     k, h, p.len, p.pdf, eof));
+      return;
+    end
+    for (int i = 0; i < 16; i++)
+      if (p.data[i] != 0) begin
+        fail($sformatf("closing packet on HopID %03h has payload byte %0d = %02h", h, i, p.data[i]));
+        return;
+      end
+  endtask
+
+  task automatic expect_tx_count(int h, int count, string what);
+    if (tx_log[h].size() != count)
+      fail($sformatf("%s: %0d transmit packets on HopID %03h, expected %0d", what, tx_log[h].size(), h, count));
+  endtask
+
+  // receive credits over disables and moved HopIDs
+
+  task automatic test_rx_credits();
+    bit [10:0] h1;
+    bit [10:0] h2;
+    bit [10:0] h3;
+    bit [10:0] h4;
+    byte unsigned f[$];
+    byte unsigned g[$];
+    h1 = 11'h123;
+    h2 = 11'h245;
+    h3 = 11'h367;
+    h4 = 11'h489;
+
+    // disable and enable with no traffic
+    program_ring(1, 0, h1, 4'h1, 4'h8, 2);
+    enable_ring(1, 0);
+    wait_held(h1, 300, "first enable of receive ring 0");
+    disable_ring(1, 0);
+    wait_idle(1, 0);
+    enable_ring(1, 0);
+    wait_cycles(300);
+    expect_held(h1, 1, "receive ring 0 enabled again");
+    post_rx(0, 3, 1000);
+    random_bytes(f, 256);
+    send_frame(h1, 4'h1, 4'h8, f);
+    random_bytes(g, 256);
+    send_frame(h1, 4'h1, 4'h8, g);
+    check_rx_frame(0, 0, f);
+    check_rx_frame(0, 1, g);
+    wait_cycles(100);
+    check_global(RX_OVERRUN, "RX_OVERRUN", 0);
+    expect_held(h1, 1, "receive ring 0 after two frames");
+
+    // staged packet discarded at a disable, its HopID then enabled on another ring
+    program_ring(1, 1, h2, 4'h1, 4'h8, 2);
+    enable_ring(1, 1);
+    wait_held(h2, 300, "receive ring 1 enabled");
+    random_bytes(f, 256);
+    send_frame(h2, 4'h1, 4'h8, f);
+    wait_cycles(200);
+    expect_held(h2, 0, "packet staged on receive ring 1");
+    disable_ring(1, 1);
+    wait_idle(1, 1);
+    wait_held(h2, 300, "staged packet of receive ring 1 discarded");
+    program_ring(1, 2, h2, 4'h1, 4'h8, 2);
+    enable_ring(1, 2);
+    wait_cycles(300);
+    expect_held(h2, 1, "HopID of receive ring 1 enabled on receive ring 2");
+    post_rx(2, 2, 1000);
+    random_bytes(f, 300);
+    send_frame(h2, 4'h1, 4'h8, f);
+    check_rx_frame(2, 0, f);
+
+    // HopID moved from ring 3 to ring 4, ring 3 given a new one
+    program_ring(1, 3, h3, 4'h2, 4'h9, 2);
+    enable_ring(1, 3);
+    wait_held(h3, 300, "receive ring 3 enabled");
+    post_rx(3, 1, 1000);
+    random_bytes(f, 200);
+    send_frame(h3, 4'h2, 4'h9, f);
+    check_rx_frame(3, 0, f);
+    disable_ring(1, 3);
+    wait_idle(1, 3);
+    program_ring(1, 4, h3, 4'h2, 4'h9, 2);
+    enable_ring(1, 4);
+    set_hop(1, 3, h4, 4'h2, 4'h9);
+    enable_ring(1, 3);
+    wait_held(h4, 300, "receive ring 3 enabled with a new HopID");
+    wait_cycles(200);
+    expect_held(h3, 1, "HopID moved to receive ring 4");
+    post_rx(4, 2, 1000);
+    post_rx(3, 2, 1000);
+    random_bytes(f, 500);
+    send_frame(h3, 4'h2, 4'h9, f);
+    random_bytes(g, 100);
+    send_frame(h4, 4'h2, 4'h9, g);
+    check_rx_frame(4, 0, f);
+    check_rx_frame(3, 0, g);
+
+    // the moved HopID keeps its record
+    disable_ring(1, 4);
+    wait_idle(1, 4);
+    enable_ring(1, 4);
+    wait_cycles(300);
+    expect_held(h3, 1, "receive ring 4 enabled again");
+    post_rx(4, 1, 1000);
+    random_bytes(f, 256);
+    send_frame(h3, 4'h2, 4'h9, f);
+    check_rx_frame(4, 0, f);
+    wait_cycles(100);
+    check_global(RX_OVERRUN, "RX_OVERRUN", 0);
+  endtask
+
+  // transmit credits over disables and moved HopIDs
+
+  task automatic test_tx_credits();
+    bit [10:0] ht;
+    bit [10:0] ht2;
+    bit [47:0] a;
+    bit [47:0] b;
+    ht = 11'h2a1;
+    ht2 = 11'h1b3;
+
+    // two frames on eight credits
+    program_ring(0, 0, ht, 4'h3, 4'hc, 2);
+    enable_ring(0, 0);
+    tx_auto[ht] = 1;
+    grant(ht, 8);
+    wait_cycles(40);
+    check_credit(0, 8, "after eight credits");
+    a = tx_frame(300, 0);
+    b = tx_frame(100, 3);
+    post_tx(0, '{a, b}, '{300, 100});
+    wait_tx(ht, 3, 3000);
+    check_packet(ht, 0, 4'h3, a, 256);
+    check_packet(ht, 1, 4'hc, a + 256, 44);
+    check_packet(ht, 2, 4'hc, b, 100);
+    check_writeback(0, 0, 0, 0, 1, 300);
+    check_writeback(0, 0, 1, 0, 1, 100);
+    wait_returns(500);
+    check_credit(0, 8, "after two frames");
+
+    // disable and enable keep the count
+    disable_ring(0, 0);
+    wait_idle(0, 0);
+    enable_ring(0, 0);
+    check_credit(0, 8, "after a disable and an enable");
+    a = tx_frame(300, 5);
+    post_tx(0, '{a}, '{300});
+    wait_tx(ht, 5, 3000);
+    check_packet(ht, 3, 4'h3, a, 256);
+    check_packet(ht, 4, 4'hc, a + 256, 44);
+    check_writeback(0, 0, 0, 0, 1, 300);
+    wait_returns(500);
+    check_credit(0, 8, "after the frame behind the enable");
+
+    // a credit that comes back while the ring is disabled
+    tx_auto[ht] = 0;
+    a = tx_frame(100, 9);
+    post_tx(0, '{a}, '{100});
+    wait_tx(ht, 6, 3000);
+    check_packet(ht, 5, 4'hc, a, 100);
+    disable_ring(0, 0);
+    wait_idle(0, 0);
+    grant(ht, tx_kept[ht]);
+    tx_kept[ht] = 0;
+    tx_auto[ht] = 1;
+    wait_returns(500);
+    check_global(TX_CRD_DROP, "TX_CRD_DROP after a credit returned to a disabled ring", 0);
+    check_credit(0, 8, "of the disabled ring after its credit came back");
+    enable_ring(0, 0);
+    check_credit(0, 8, "after the enable that follows");
+
+    // HopID moved from ring 0 to ring 1
+    disable_ring(0, 0);
+    wait_idle(0, 0);
+    program_ring(0, 1, ht, 4'h3, 4'hc, 2);
+    enable_ring(0, 1);
+    check_credit(1, 8, "on the HopID moved from transmit ring 0");
+    a = tx_frame(600, 7);
+    post_tx(1, '{a}, '{600});
+    wait_tx(ht, 9, 3000);
+    check_packet(ht, 6, 4'h3, a, 256);
+    check_packet(ht, 7, 4'h3, a + 256, 256);
+    check_packet(ht, 8, 4'hc, a + 512, 88);
+    check_writeback(0, 1, 0, 0, 1, 600);
+    wait_returns(500);
+    check_credit(1, 8, "after the frame on the moved HopID");
+    set_hop(0, 0, ht2, 4'h5, 4'hd);
+    enable_ring(0, 0);
+    check_credit(0, 0, "with a new HopID");
+    tx_auto[ht2] = 1;
+    grant(ht2, 1);
+    a = tx_frame(100, 2);
+    post_tx(0, '{a}, '{100});
+    wait_tx(ht2, 1, 3000);
+    check_packet(ht2, 0, 4'hd, a, 100);
+    check_writeback(0, 0, 0, 0, 1, 100);
+    wait_returns(500);
+    check_credit(0, 1, "on the new HopID");
+
+    // credits that keep coming through a disable and an enable
+    disable_ring(0, 1);
+    wait_idle(0, 1);
+    for (int i = 0; i < 100; i++)
+      grant(ht, 1, 3 * i);
+    wait_cycles(120);
+    enable_ring(0, 1);
+    wait_returns(500);
+    check_credit(1, 108, "after 100 credits around its enable");
+
+    // drops: a HopID no record holds, and a count at 255
+    check_global(TX_CRD_DROP, "TX_CRD_DROP", 0);
+    grant(11'h555, 1);
+    wait_returns(100);
+    check_global(TX_CRD_DROP, "TX_CRD_DROP after a credit on an unused HopID", 1);
+    grant(ht, 147);
+    wait_returns(1000);
+    check_credit(1, 255, "after 147 more credits");
+    grant(ht, 1);
+    wait_returns(100);
+    check_global(TX_CRD_DROP, "TX_CRD_DROP after a credit over 255", 2);
+    check_credit(1, 255, "after a credit over 255");
+    expect_tx_count(ht, 9, "end");
+  endtask
+
+  // frames cut short, looped back to a receive ring
+
+  task automatic test_cut_frames();
+    bit [10:0] ht;
+    bit [10:0] hr;
+    bit [47:0] a;
+    bit [47:0] b;
+    byte unsigned f[$];
+
+    // transmit ring 2 looped back to receive ring 2
+    ht = 11'h301;
+    hr = 11'h0f3;
+    forward[ht] = hr;
+    program_ring(1, 2, hr, 4'h2, 4'ha, 2);
+    enable_ring(1, 2);
+    wait_held(hr, 300, "receive ring 2 enabled");
+    post_rx(2, 4, 1024);
+    program_ring(0, 2, ht, 4'h2, 4'ha, 2);
+    enable_ring(0, 2);
+    tx_auto[ht] = 1;
+    grant(ht, 10);
+    wait_cycles(40);
+
+    // failed read in the first packet sends nothing
+    a = tx_frame(400, 0);
+    read_err_lo = a + 32;
+    read_err_hi = a + 48;
+    post_tx(2, '{a}, '{400});
+    check_writeback(0, 2, 0, 1, 1, 0);
+    wait_cycles(100);
+    expect_tx_count(ht, 0, "failed read in the first packet");
+
+    // failed read in the second packet of frame A
+    a = tx_frame(700, 0);
+    b = tx_frame(300, 0);
+    read_err_lo = a + 320;
+    read_err_hi = a + 336;
+    post_tx(2, '{a, b}, '{700, 300});
+    check_writeback(0, 2, 1, 1, 1, 256);
+    check_writeback(0, 2, 2, 0, 1, 300);
+    wait_cycles(200);
+    check_packet(ht, 0, 4'h2, a, 256);
+    check_closing(ht, 1, 4'ha);
+    check_packet(ht, 2, 4'h2, b, 256);
+    check_packet(ht, 3, 4'ha, b + 256, 44);
+    expect_tx_count(ht, 4, "failed read");
+    f.delete();
+    append_mem(f, a, 256);
+    f.push_back(0);
+    check_rx_frame(2, 0, f);
+    f.delete();
+    append_mem(f, b, 300);
+    check_rx_frame(2, 1, f);
+    wait_returns(500);
+    check_credit(2, 10, "after the failed read");
+    read_err_lo = 0;
+    read_err_hi = 0;
+
+    // transmit ring 3 disabled while a frame waits for credit
+    ht = 11'h312;
+    hr = 11'h104;
+    forward[ht] = hr;
+    program_ring(1, 3, hr, 4'h4, 4'hb, 2);
+    enable_ring(1, 3);
+    wait_held(hr, 300, "receive ring 3 enabled");
+    post_rx(3, 4, 1024);
+    program_ring(0, 3, ht, 4'h4, 4'hb, 2);
+    enable_ring(0, 3);
+    tx_auto[ht] = 0;
+    grant(ht, 2);
+    a = tx_frame(2000, 0);
+    post_tx(3, '{a}, '{2000});
+    wait_tx(ht, 2, 3000);
+    wait_cycles(300);
+    expect_tx_count(ht, 2, "2000-byte frame on two credits");
+    check_packet(ht, 0, 4'h4, a, 256);
+    check_packet(ht, 1, 4'h4, a + 256, 256);
+    disable_ring(0, 3);
+    wait_idle(0, 3);
+    if (writebacks.exists(desc_addr(0, 3, 0)))
+      fail("cut 2000-byte frame written back");
+    enable_ring(0, 3);
+    tx_auto[ht] = 1;
+    grant(ht, tx_kept[ht]);
+    tx_kept[ht] = 0;
+    b = tx_frame(300, 0);
+    post_tx(3, '{b}, '{300});
+    check_writeback(0, 3, 0, 0, 1, 300);
+    wait_cycles(200);
+    check_closing(ht, 2, 4'hb);
+    check_packet(ht, 3, 4'h4, b, 256);
+    check_packet(ht, 4, 4'hb, b + 256, 44);
+    expect_tx_count(ht, 5, "frame after the disable");
+    if (writebacks[desc_addr(0, 3, 0)] != 1)
+      fail($sformatf("transmit ring 3 descriptor 0 written back %0d times, expected once",
+                     writebacks[desc_addr(0, 3, 0)]));
+    f.delete();
+    append_mem(f, a, 512);
+    f.push_back(0);
+    check_rx_frame(3, 0, f);
+    f.delete();
+    append_mem(f, b, 300);
+    check_rx_frame(3, 1, f);
+  endtask
+
+  // receive alone with slow write responses
+
+  task automatic test_slow_writes();
+    int per_ring;
+    int total;
+    real figure;
+    byte unsigned f[$];
+    byte unsigned frames [MAX_RINGS][int][$];
+    read_latency = latency;
+    write_latency = latency;
+    per_ring = (620 + rings - 1) / rings;
+    total = per_ring * rings;
+    for (int n = 0; n < rings; n++) begin
+      program_ring(1, n, 11'h040 + 11'(17 * n), 4'h1, 4'h9, 4);
+      enable_ring(1, n);
+    end
+    for (int n = 0; n < rings; n++)
+      post_rx(n, 63, 2048);
+    for (int n = 0; n < rings; n++)
+      wait_held(11'h040 + 11'(17 * n), 500, $sformatf("receive ring %0d enabled", n));
+    for (int k = 0; k < per_ring; k++)
+      for (int n = 0; n < rings; n++) begin
+        random_bytes(f, 256);
+        frames[n][k] = f;
+        send_frame(11'h040 + 11'(17 * n), 4'h1, 4'h9, f);
+      end
+    while (rx_headers.size() < total && cycle < watchdog_cycles - 2000)
+      wait_cycles(64);
+    if (rx_headers.size() < 501) begin
+      fail($sformatf("only %0d receive packets accepted", rx_headers.size()));
+      return;
+    end
+    figure = real'(rx_headers[500] - rx_headers[100]) / 400.0;
+    $display("FIGURE rx_slow_write_packet_cycles_L%0d %.2f", latency, figure);
+    if (late_reads > 0 || late_writes > 0)
+      fail($sformatf("fabric missed its latency of %0d cycles on %0d reads and %0d writes", latency, late_reads,
+                     late_writes));
+    if (figure > 17.0)
+      fail($sformatf("receive takes %.2f cycles per packet with responses after %0d cycles, limit 17.0", figure,
+                     latency));
+    for (int n = 0; n < rings; n++)
+      for (int k = 0; k < per_ring; k++)
+        check_rx_frame(n, k, frames[n][k]);
+    check_global(RX_OVERRUN, "RX_OVERRUN", 0);
+  endtask
+
+  initial begin
+    bit [31:0] v;
+    if (!$value$plusargs("test=%s", test))
+      test = "rx_credits";
+    if (!$value$plusargs("latency=%d", latency))
+      latency = 60;
+    keep_going = $test$plusargs("keep_going");
+    $display("test %s", test);
+
+    #3ns;
+    wait_cycles(10);
+    #0.7ns presetn = 1;
+    wait_cycles(6);
+    #0.3ns rst_n = 1;
+    wait_cycles(20);
+    rd(12'h404, v);
+    rings = v[4:0];
+    if (rings < 5 || rings > MAX_RINGS) begin
+      fail($sformatf("CONFIG reads %08h", v));
+      rings = 12;
+    end
+    $display("%0d rings each way", rings);
+
+    case (test)
+      "rx_credits": test_rx_credits();
+      "tx_credits": test_tx_credits();
+      "cut_frames": test_cut_frames();
+      "slow_writes": begin
+        watchdog_cycles = 40000;
+        test_slow_writes();
+      end
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    wait_cycles(4);
+    if (errors == 0) begin
+      $display("test %s done in %0d cycles", test, cycle);
+      $display("BENCH PASS");
+    end else
+      $display("BENCH FAIL %0d errors in test %s", errors, test);
+    $finish;
+  end
+
+endmodule
