@@ -62,6 +62,60 @@ bench-poppy: $(BENCH_SOURCES)
 	printf '%d of %d runs failed in four-state simulation\n' $$failed $(words $(BENCH_RUNS)); \
 	[ $$failed -eq 0 ]
 
+# second bench of the same top, one run per entry; an entry's words become its plusargs
+BENCH_EXTRA_TOP := hia_tb_extra
+BENCH_EXTRA_FILES := tb/hia_tb_extra_pkg.sv tb/hia_tb_extra_axi.sv tb/hia_tb_extra_switch.sv tb/hia_tb_extra.sv
+BENCH_EXTRA_SOURCES := $(BENCH_CELLS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_EXTRA_FILES)
+BENCH_EXTRA_RUNS := test=rx_credits test=tx_credits test=cut_frames test=slow_writes,latency=60 \
+                    test=slow_writes,latency=96
+BENCH_EXTRA_DIR := $(BUILD)/bench_extra
+
+.PHONY: bench-extra bench-extra-build bench-extra-poppy
+
+$(BENCH_EXTRA_DIR)/obj/V$(BENCH_EXTRA_TOP): $(BENCH_EXTRA_SOURCES)
+	@mkdir -p $(BENCH_EXTRA_DIR)
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  -j $(BENCH_JOBS) --build-jobs $(BENCH_JOBS) --top-module $(BENCH_EXTRA_TOP) --Mdir $(BENCH_EXTRA_DIR)/obj \
+	  $(BENCH_EXTRA_SOURCES) > $(BENCH_EXTRA_DIR)/build.log 2>&1 || { tail -30 $(BENCH_EXTRA_DIR)/build.log; exit 1; }
+
+bench-extra-build: $(BENCH_EXTRA_DIR)/obj/V$(BENCH_EXTRA_TOP)
+
+bench-extra: $(BENCH_EXTRA_DIR)/obj/V$(BENCH_EXTRA_TOP)
+	@failed=0; start=$$(date +%s.%N); \
+	for run in $(BENCH_EXTRA_RUNS); do \
+	  log=$(BENCH_EXTRA_DIR)/$$(echo $$run | tr '=,' '_-').log; \
+	  args=$$(echo $$run | tr ',' ' ' | sed 's/[^ ]*/+&/g'); \
+	  t0=$$(date +%s.%N); \
+	  $(BENCH_EXTRA_DIR)/obj/V$(BENCH_EXTRA_TOP) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; rc=$$?; \
+	  t1=$$(date +%s.%N); \
+	  verdict=$$($(call bench_verdict,$$log)); \
+	  [ $$rc -ne 0 ] && verdict=FAIL; \
+	  [ $$verdict = FAIL ] && failed=$$((failed + 1)); \
+	  printf '%-26s %s %6.2f s  %s\n' $$run $$verdict $$(echo "$$t1 - $$t0" | bc) \
+	    "$$(grep -h -e '^FIGURE' -e 'BENCH FAIL' $$log | head -3 | tr '\n' ' ')"; \
+	done; \
+	printf 'total %.2f s, %d of %d runs failed\n' $$(echo "$$(date +%s.%N) - $$start" | bc) $$failed \
+	  $(words $(BENCH_EXTRA_RUNS)); \
+	[ $$failed -eq 0 ]
+
+bench-extra-poppy: $(BENCH_EXTRA_SOURCES)
+	@mkdir -p $(BENCH_EXTRA_DIR)/poppy
+	@printf '%s\n' $(BENCH_EXTRA_SOURCES) > $(BENCH_EXTRA_DIR)/poppy/files.f
+	@failed=0; \
+	for run in $(BENCH_EXTRA_RUNS); do \
+	  log=$(BENCH_EXTRA_DIR)/poppy/$$(echo $$run | tr '=,' '_-').log; \
+	  args=$$(echo $$run | tr ',' ' ' | sed 's/[^ ]*/+&/g'); \
+	  $(POPPY) sim -f $(BENCH_EXTRA_DIR)/poppy/files.f --top $(BENCH_EXTRA_TOP) --timescale 1ns/1ps \
+	    --threads $(BENCH_JOBS) --build-threads $(BENCH_JOBS) \
+	    $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; rc=$$?; \
+	  verdict=$$($(call bench_verdict,$$log)); \
+	  [ $$rc -ne 0 ] && verdict=FAIL; \
+	  [ $$verdict = FAIL ] && failed=$$((failed + 1)); \
+	  printf '%-26s %s  %s\n' $$run $$verdict "$$(grep -h -e '^FIGURE' -e 'BENCH FAIL' $$log | head -3 | tr '\n' ' ')"; \
+	done; \
+	printf '%d of %d runs failed in four-state simulation\n' $$failed $(words $(BENCH_EXTRA_RUNS)); \
+	[ $$failed -eq 0 ]
+
 SIM_THREADS ?= 2
 
 # scan shift through the stitched netlist, from X, with the kit's cell models
