@@ -372,6 +372,22 @@ module hia_tb_extra;
     end
   endtask
 
+  task automatic wait_error(int n);
+    bit [31:0] s;
+    longint start;
+    start = cycle;
+    forever begin
+      rd(reg_addr(0, n, STATUS), s);
+      if (s[2])
+        break;
+      if (cycle - start > 3000) begin
+        fail($sformatf("transmit ring %0d shows no ERROR 3000 cycles after its failed fetch", n));
+        break;
+      end
+      wait_cycles(16);
+    end
+  endtask
+
   task automatic check_credit(int n, int expected, string when);
     bit [31:0] s;
     rd(reg_addr(0, n, STATUS), s);
@@ -887,6 +903,54 @@ module hia_tb_extra;
     f.delete();
     append_mem(f, b, 300);
     check_rx_frame(3, 1, f);
+
+    // transmit ring 4 stopped by a failed fetch while a frame waits for credit
+    ht = 11'h323;
+    hr = 11'h115;
+    forward[ht] = hr;
+    program_ring(1, 4, hr, 4'h6, 4'he, 2);
+    enable_ring(1, 4);
+    wait_held(hr, 300, "receive ring 4 enabled");
+    post_rx(4, 4, 1024);
+    program_ring(0, 4, ht, 4'h6, 4'he, 2);
+    enable_ring(0, 4);
+    tx_auto[ht] = 0;
+    grant(ht, 2);
+    a = tx_frame(1500, 0);
+    post_tx(4, '{a}, '{1500});
+    wait_tx(ht, 2, 3000);
+    wait_cycles(100);
+    fetch_err_lo = desc_addr(0, 4, 1);
+    fetch_err_hi = fetch_err_lo + 16;
+    b = tx_frame(100, 0);
+    post_tx(4, '{b}, '{100});
+    wait_error(4);
+    fetch_err_lo = 0;
+    fetch_err_hi = 0;
+    expect_tx_count(ht, 2, "ring stopped by a failed fetch");
+    check_packet(ht, 0, 4'h6, a, 256);
+    check_packet(ht, 1, 4'h6, a + 256, 256);
+    disable_ring(0, 4);
+    wait_idle(0, 4);
+    enable_ring(0, 4);
+    tx_auto[ht] = 1;
+    grant(ht, tx_kept[ht]);
+    tx_kept[ht] = 0;
+    b = tx_frame(300, 0);
+    post_tx(4, '{b}, '{300});
+    check_writeback(0, 4, 0, 0, 1, 300);
+    wait_cycles(200);
+    check_closing(ht, 2, 4'he);
+    check_packet(ht, 3, 4'h6, b, 256);
+    check_packet(ht, 4, 4'he, b + 256, 44);
+    expect_tx_count(ht, 5, "frame after the error");
+    f.delete();
+    append_mem(f, a, 512);
+    f.push_back(0);
+    check_rx_frame(4, 0, f);
+    f.delete();
+    append_mem(f, b, 300);
+    check_rx_frame(4, 1, f);
   endtask
 
   // receive alone with slow write responses

@@ -167,7 +167,7 @@ module hia_tb_extra_axi
         rvalid <= 1;
         rid <= b.id;
         rlast <= b.beat == b.len;
-        if (b.id == 1 && a >= read_err_lo && a < read_err_hi) begin
+        if (b.id == 1 && a >= read_err_lo && a < read_err_hi || b.id == 0 && a >= fetch_err_lo && a < fetch_err_hi) begin
           rresp <= 2'b10;
           rdata <= {4{rnd()}};
         end else begin

@@ -90,6 +90,8 @@ package hia_extra;
   int write_latency = 12;
   bit [47:0] read_err_lo = 0;
   bit [47:0] read_err_hi = 0;
+  bit [47:0] fetch_err_lo = 0;
+  bit [47:0] fetch_err_hi = 0;
   int writebacks [bit [47:0]];
   int late_reads = 0;
   int late_writes = 0;
