@@ -289,6 +289,94 @@ The sign-off of ``hia16`` draws its mutants from the RTL copy at 16 rings, and t
 (run 30): its mutant 16 is the change of mutant 15 above, on the ``run`` bit of receive ring 2, and its mutant
 107 is the reset condition of the descriptor queue's writes. 29 of 30 and 19 of 20 are caught, as in ``hia``.
 
+Second testbench
+----------------
+
+``hia_tb_extra`` checks the rules that replace the interface's credit rules: receive and transmit credits
+kept over a disable and an enable and over a HopID moved to another ring, frames cut short by a failed read
+or a disable, and receive throughput with slow AXI responses. It instantiates the same top, reads the ring
+count from CONFIG and shares no code with ``hia_tb``. It keeps the same rules as the sign-off bench, and its
+reference is the behaviour stated in each check, not ``hia_ref``.
+
+================================ ========================================================================
+File                             Contents
+================================ ========================================================================
+``tb/hia_tb_extra_pkg.sv``       Package ``hia_extra``: sparse memory, random numbers, HEC and the state
+                                 that the models share with the runs
+``tb/hia_tb_extra_axi.sv``       Memory model with fixed response latency and one failing read range
+``tb/hia_tb_extra_switch.sv``    Switch model with credits kept per HopID and a loop from transmit to
+                                 receive
+``tb/hia_tb_extra.sv``           Top ``hia_tb_extra``: clocks, resets, APB driver and the runs
+================================ ========================================================================
+
+The memory model answers every read burst exactly L cycles after its AR handshake and gives every write
+response exactly L cycles after the last W beat of its burst. It holds ARREADY low in any cycle whose
+handshake would start a burst while the read data channel is still busy, so the latency is never
+stretched. AWREADY and WREADY are always high, and W beats may arrive ahead of their AW request. L is 12
+cycles, except in the slow_writes runs, which take it from ``+latency``. Frame reads inside one address
+range answer SLVERR.
+
+The switch model keeps the receive credits it holds per HopID, also over a disable, and sends a packet only
+on a credit it holds. It fails the run as soon as it holds more than one credit for a HopID, since each ring
+stages one packet. On transmit it checks the header, the beat count and ``sw_tx_last``, fails on a packet
+beyond the credits granted to its HopID, and returns each packet's credit 2 to 10 cycles after it, or keeps
+it until the run grants it. Packets of a transmit HopID can be forwarded to a receive HopID, so that a
+receive ring of the same block sees the frames as the switch passes them on.
+
+============================= =============================================================================
+Run                           Checks
+============================= =============================================================================
+rx_credits                    A receive ring disabled and enabled again without traffic grants no second
+                              credit, and two 256-byte frames then arrive as two frames with RX_OVERRUN 0.
+                              A staged packet discarded at a disable returns its credit, and a second ring
+                              enabled with that HopID grants none. A HopID moved to another ring grants
+                              none, keeps its record after that ring is enabled again, and the first ring
+                              gets one credit under its new HopID. Every frame is checked in memory.
+tx_credits                    Eight credits, frames of 300 bytes at offset 0 and 100 bytes at offset 3,
+                              then CREDIT 8. A disable and an enable keep CREDIT 8, and a 300-byte frame
+                              at offset 5 leaves without a new credit. A credit returned while the ring is
+                              disabled is counted. A HopID moved to another ring brings its count, and the
+                              first ring starts at 0 with a new HopID. 100 credits spread over an enable
+                              are all counted. TX_CRD_DROP counts one credit on an unused HopID and one
+                              over 255, and nothing else.
+cut_frames                    A failed read in a frame's first packet sends nothing. A failed read in the
+                              second packet of a 700-byte frame sends packet 0, a closing packet (EOF_PDF,
+                              Length 1, 16 zero bytes) and then the next frame, and the looped receive ring
+                              sees frames of 257 and 300 bytes. A ring disabled while a 2000-byte frame
+                              waits for credit sends the closing packet after its enable, before the next
+                              frame, writes back nothing for the cut frame, and the receive ring sees
+                              frames of 513 and 300 bytes. The same holds for a ring stopped by a failed
+                              descriptor fetch while its frame waits for credit.
+slow_writes +latency=L        Receive alone on every ring, one-packet frames of 256 bytes into 2,048-byte
+                              buffers at offset 0, the switch always ready. Prints
+                              ``rx_slow_write_packet_cycles_L<L>`` over packets 100 to 500 of 624
+                              and fails above 17.0. Every frame is checked in memory.
+============================= =============================================================================
+
+The sign-off entries are ``+test=rx_credits``, ``+test=tx_credits``, ``+test=cut_frames``,
+``+test=slow_writes +latency=60`` and ``+test=slow_writes +latency=96``. ``make bench-extra`` builds the
+testbench in ``build/bench_extra`` and runs them, and ``make bench-extra-poppy`` repeats them in the
+four-state simulator. A run stops at its first failure, and ``+keep_going`` lets it go on to show the later
+checks.
+
+Release 1.3 follows the earlier rules, so every run fails on it. The first failure of each run is the
+following, at 12 and at 16 rings.
+
+=========================== ===============================================================================
+Run                         First failure on release 1.3
+=========================== ===============================================================================
+rx_credits                  switch holds 2 receive credits under HopID 0x123 (the second enable of ring 0)
+tx_credits                  transmit ring 0 STATUS.CREDIT 0 after a disable and an enable, expected 8
+cut_frames                  transmit packet 1 on HopID 0x301 has Length 256 and PDF 2, expected the closing
+                            packet
+slow_writes +latency=60     22.00 cycles per packet
+slow_writes +latency=96     31.00 cycles per packet
+=========================== ===============================================================================
+
+The checks that the earlier rules share pass on release 1.3: frames in both directions, transmit credits
+without a disable, a failed read in a frame's first packet, and 17.00 cycles per packet with responses
+after 8, 20 and 40 cycles.
+
 Scan and reset checks
 ---------------------
 
