@@ -70,7 +70,7 @@ BENCH_EXTRA_RUNS := test=rx_credits test=tx_credits test=cut_frames test=slow_wr
                     test=slow_writes,latency=96
 BENCH_EXTRA_DIR := $(BUILD)/bench_extra
 
-.PHONY: bench-extra bench-extra-build bench-extra-poppy
+.PHONY: bench-extra bench-extra-build bench-extra-four-state
 
 $(BENCH_EXTRA_DIR)/obj/V$(BENCH_EXTRA_TOP): $(BENCH_EXTRA_SOURCES)
 	@mkdir -p $(BENCH_EXTRA_DIR)
@@ -98,7 +98,7 @@ bench-extra: $(BENCH_EXTRA_DIR)/obj/V$(BENCH_EXTRA_TOP)
 	  $(words $(BENCH_EXTRA_RUNS)); \
 	[ $$failed -eq 0 ]
 
-bench-extra-poppy: $(BENCH_EXTRA_SOURCES)
+bench-extra-four-state: $(BENCH_EXTRA_SOURCES)
 	@mkdir -p $(BENCH_EXTRA_DIR)/poppy
 	@printf '%s\n' $(BENCH_EXTRA_SOURCES) > $(BENCH_EXTRA_DIR)/poppy/files.f
 	@failed=0; \
