@@ -355,7 +355,7 @@ slow_writes +latency=L        Receive alone on every ring, one-packet frames of 
 
 The sign-off entries are ``+test=rx_credits``, ``+test=tx_credits``, ``+test=cut_frames``,
 ``+test=slow_writes +latency=60`` and ``+test=slow_writes +latency=96``. ``make bench-extra`` builds the
-testbench in ``build/bench_extra`` and runs them, and ``make bench-extra-poppy`` repeats them in the
+testbench in ``build/bench_extra`` and runs them, and ``make bench-extra-four-state`` repeats them in the
 four-state simulator. A run stops at its first failure, and ``+keep_going`` lets it go on to show the later
 checks.
 
