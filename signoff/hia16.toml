@@ -126,3 +126,10 @@ built = "build/handoff/hia16/hia.lef"
 [[rebuilt]]
 committed = "handoff/hia16.pins"
 built = "build/handoff/hia16/hia.pins"
+
+# the second testbench: credits over a disable and an enable, frames cut short, slow write responses
+[[extra_bench]]
+top = "hia_tb_extra"
+files = ["tb/hia_tb_extra_pkg.sv", "tb/hia_tb_extra_axi.sv", "tb/hia_tb_extra_switch.sv", "tb/hia_tb_extra.sv"]
+plusargs = ["+test=rx_credits", "+test=tx_credits", "+test=cut_frames", "+test=slow_writes +latency=60",
+            "+test=slow_writes +latency=96"]
