@@ -124,8 +124,13 @@ module hia_ring_mgr_credit #(
     reg             crd_valid_q;
     reg [10:0]      crd_hopid_q;
     reg             check_q;
+    reg [RINGS-1:0] match_now;
     reg [RINGS-1:0] match_q;
     reg             early_q;
+
+    always @(*)
+        for (i = 0; i < RINGS; i = i + 1)
+            match_now[i] = crd_valid_q & rec_valid[i] & (rec_hopid[i*11 +: 11] == crd_hopid_q);
 
     always @(posedge clk)
         if (rst) begin
@@ -136,8 +141,7 @@ module hia_ring_mgr_credit #(
         end else begin
             crd_valid_q <= crd_valid;
             check_q <= crd_valid_q;
-            for (i = 0; i < RINGS; i = i + 1)
-                match_q[i] <= crd_valid_q & rec_valid[i] & (rec_hopid[i*11 +: 11] == crd_hopid_q);
+            match_q <= match_now;
             early_q <= crd_valid_q & (state == WALK || state == CHOOSE || state == MAKE) &
                        (crd_hopid_q == walk_hopid);
         end
@@ -171,6 +175,10 @@ module hia_ring_mgr_credit #(
 
     wire load = (state == LINK) & making;
 
+    // a free record is not taken while a credit of its old HopID is on its way into the count
+    wire k_credit = |((match_q | match_now) & ({{(RINGS-1){1'b0}}, 1'b1} << k));
+    wire retry    = by_free & (~k_free | k_credit);
+
     genvar g;
     generate
         for (g = 0; g < RINGS; g = g + 1) begin : record
@@ -203,7 +211,7 @@ module hia_ring_mgr_credit #(
                 if (rst) begin
                     rec_valid[g] <= 1'b0;
                     rec_open[g] <= 1'b0;
-                end else if (state == MAKE && !(by_free && !k_free) && k == g) begin
+                end else if (state == MAKE && !retry && k == g) begin
                     rec_valid[g] <= 1'b1;
                     rec_open[g] <= 1'b0;
                 end else if (open_we && open_rec == g) begin
@@ -211,7 +219,7 @@ module hia_ring_mgr_credit #(
                 end
 
             always @(posedge clk)
-                if (state == MAKE && !(by_free && !k_free) && k == g)
+                if (state == MAKE && !retry && k == g)
                     rec_hopid[g*11 +: 11] <= walk_hopid;
         end
     endgenerate
@@ -279,7 +287,7 @@ module hia_ring_mgr_credit #(
                 end
                 MAKE:
                     // a free record that took a credit during the walk is kept, and the walk starts again
-                    if (by_free && !k_free) begin
+                    if (retry) begin
                         k <= 4'd0;
                         found_free <= 1'b0;
                         found_unused <= 1'b0;
