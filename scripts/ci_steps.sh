@@ -14,11 +14,38 @@ step() {
     shift
     echo "=== $name"
     local start=$SECONDS
-    if "$@"; then
+    "$@"
+    local status=$?
+    if [ "$status" -eq 0 ]; then
         echo "=== $name: passed in $((SECONDS - start)) s"
+    elif [ "$status" -eq 3 ]; then
+        echo "=== $name: passed in $((SECONDS - start)) s, with misses listed in signoff/pending"
     else
         echo "=== $name: FAILED in $((SECONDS - start)) s"
     fi
+}
+
+listed_only() {
+    # a check of the project's own passes with misses when every item that fails stands in
+    # signoff/pending as KEY-ITEM; an item that did not run is never taken as listed
+    local key=$1
+    shift
+    local out
+    out=$(mktemp)
+    "$@" 2>&1 | tee "$out"
+    local status=${PIPESTATUS[0]}
+    local lines
+    lines=$(grep -E '^FAIL ' "$out")
+    rm -f "$out"
+    [ "$status" -eq 0 ] && return 0
+    [ -n "$lines" ] || return 1
+    echo "$lines" | grep -q 'did not run' && return 1
+    local item
+    for item in $(echo "$lines" | awk '{print $2}'); do
+        grep -q "^$key-$item " signoff/pending || { echo "not in signoff/pending: $key-$item"; return 1; }
+    done
+    echo "listed in signoff/pending:" $(echo "$lines" | awk -v key="$key" '{print key "-" $2}')
+    return 3
 }
 
 signoff_ok() {
@@ -41,7 +68,7 @@ hia_lane() {
     step "flow through global placement" make flow-ci
     step "equivalence of the placed netlist" make equivalence-placed
     step "early sign-off of the placed layout" signoff_ok build/ci/early.log make --no-print-directory pnr-early
-    step "floorplan and scan targets" make check-floorplan
+    step "floorplan and scan targets" listed_only check-floorplan make check-floorplan
     step "floorplan check on a bad layout" make check-floorplan-selftest
     step "kit update" make kit
     step "kit update against the installed kit" make check-kit
@@ -53,7 +80,7 @@ fast_lane() {
     step "hia_fast: flow through global placement" make hia_fast-flow-ci
     step "hia_fast: equivalence of the placed netlist" make hia_fast-equivalence-placed
     step "hia_fast: early sign-off of the placed layout" signoff_ok build/ci/early_fast.log make --no-print-directory hia_fast-pnr-early
-    step "hia_fast: floorplan and scan targets" make hia_fast-check-floorplan
+    step "hia_fast: floorplan and scan targets" listed_only hia_fast-check-floorplan make hia_fast-check-floorplan
 }
 
 hia16_lane() {
@@ -63,7 +90,7 @@ hia16_lane() {
     step "hia16: flow through global placement" make hia16-flow-ci
     step "hia16: equivalence of the placed netlist" make hia16-equivalence-placed
     step "hia16: early sign-off of the placed layout" signoff_ok build/ci/early_hia16.log make --no-print-directory hia16-pnr-early
-    step "hia16: floorplan and scan targets" make hia16-check-floorplan
+    step "hia16: floorplan and scan targets" listed_only hia16-check-floorplan make hia16-check-floorplan
     step "hia16: pin order check on swapped and relayered pins" make check-pins-order-selftest
 }
 

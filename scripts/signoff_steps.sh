@@ -27,22 +27,51 @@ step() {
     shift
     echo "=== $name"
     local start=$SECONDS
-    if "$@"; then
+    "$@"
+    local status=$?
+    if [ "$status" -eq 0 ]; then
         echo "=== $name: passed in $((SECONDS - start)) s"
+    elif [ "$status" -eq 3 ]; then
+        echo "=== $name: OPEN in $((SECONDS - start)) s, every miss listed in signoff/pending"
     else
         echo "=== $name: FAILED in $((SECONDS - start)) s"
     fi
 }
 
+listed_only() {
+    # a check of the project's own passes with misses when every item that fails stands in
+    # signoff/pending as KEY-ITEM; an item that did not run is never taken as listed
+    local key=$1
+    shift
+    local out
+    out=$(mktemp)
+    "$@" 2>&1 | tee "$out"
+    local status=${PIPESTATUS[0]}
+    local lines
+    lines=$(grep -E '^FAIL ' "$out")
+    rm -f "$out"
+    [ "$status" -eq 0 ] && return 0
+    [ -n "$lines" ] || return 1
+    echo "$lines" | grep -q 'did not run' && return 1
+    local item
+    for item in $(echo "$lines" | awk '{print $2}'); do
+        grep -q "^$key-$item " signoff/pending || { echo "not in signoff/pending: $key-$item"; return 1; }
+    done
+    echo "listed in signoff/pending:" $(echo "$lines" | awk -v key="$key" '{print key "-" $2}')
+    return 3
+}
+
 signoff_ok() {
-    # a whole run passes this step only with SIGNOFF PASS: exit 0 also covers OPEN (pending rows),
-    # which is not signed off
+    # a whole run passes this step only with SIGNOFF PASS; OPEN (every failure on the pending list)
+    # is counted apart, since it is not signed off
     local log=$1
     shift
     "$@" | tee "$log"
     local status=${PIPESTATUS[0]}
     [ "$status" -eq 0 ] || return 1
-    tail -n 1 "$log" | grep -Eq '^SIGNOFF PASS'
+    tail -n 1 "$log" | grep -Eq '^SIGNOFF PASS' && return 0
+    tail -n 1 "$log" | grep -Eq '^SIGNOFF OPEN' && return 3
+    return 1
 }
 
 # layouts
@@ -87,7 +116,7 @@ own_checks() {
     step "clock check with tighter limits" make check-clock-selftest
     step "SLVT share of the final netlist" make slvt-final
     step "SLVT check on an all-SLVT netlist" make slvt-final-selftest
-    step "starting utilization and scan" make check-floorplan
+    step "starting utilization and scan" listed_only check-floorplan make check-floorplan
     step "floorplan check on a bad layout" make check-floorplan-selftest
 
     step "kit update against the installed kit" make check-kit
@@ -115,7 +144,7 @@ own_checks() {
     step "hia_fast: four-state reset of the routed netlist" make hia_fast-four-state-final
     step "hia_fast: clock insertion delay and skew" make hia_fast-check-clock
     step "hia_fast: SLVT share of the final netlist" make hia_fast-slvt-final
-    step "hia_fast: starting utilization and scan" make hia_fast-check-floorplan
+    step "hia_fast: starting utilization and scan" listed_only hia_fast-check-floorplan make hia_fast-check-floorplan
     step "hia_fast: hold at the memory inputs" make hia_fast-check-memory-hold
     step "hia_fast: no banned instance" make hia_fast-check-banned
 
@@ -126,7 +155,7 @@ own_checks() {
     step "hia16: four-state reset of the routed netlist" make hia16-four-state-final
     step "hia16: clock insertion delay and skew" make hia16-check-clock
     step "hia16: SLVT share of the final netlist" make hia16-slvt-final
-    step "hia16: starting utilization and scan" make hia16-check-floorplan
+    step "hia16: starting utilization and scan" listed_only hia16-check-floorplan make hia16-check-floorplan
     step "hia16: hold at the memory inputs" make hia16-check-memory-hold
     step "hia16: no banned instance" make hia16-check-banned
 }
@@ -149,8 +178,10 @@ lanes hia_layouts fast_layout derivative_layout
 lanes whole_runs own_checks
 
 passed=$(cat $logs/lane_*.log | grep -c -E '^=== .*: passed in ')
+open=$(cat $logs/lane_*.log | grep -c -E '^=== .*: OPEN in ')
 failed=$(cat $logs/lane_*.log | grep -c -E '^=== .*: FAILED in ')
+cat $logs/lane_*.log | grep -E '^=== .*: OPEN in ' | sed -E 's/^=== (.*): OPEN in .*/open: \1/'
 cat $logs/lane_*.log | grep -E '^=== .*: FAILED in ' | sed -E 's/^=== (.*): FAILED in .*/failed: \1/'
 expected=$(grep -c '^    step "' "$0")
-echo "$passed passed, $failed failed, of $expected steps"
-[ "$failed" -eq 0 ] && [ "$passed" -eq "$expected" ]
+echo "$passed passed, $open open on listed misses, $failed failed, of $expected steps"
+[ "$failed" -eq 0 ] && [ "$open" -eq 0 ] && [ "$passed" -eq "$expected" ]
