@@ -111,10 +111,18 @@ Bits   Field   Meaning
 The last payload beat of a packet is beat ``ceil(Length / 16)``, and the switch marks it with ``sw_rx_last``.
 The receive path does not check the HEC, because the switch checks it before forwarding.
 
-Credits. The switch returns one transmit credit per packet that it can take for a HopID. A transmit ring
-sends a packet only while its credit count is above zero, and takes one credit for each packet. For each
-enabled receive ring the block grants the switch one credit, because each ring has staging for exactly one
-packet: one credit when the ring is enabled, and one each time a staged packet has been drained or discarded.
+Credits. No port tells the switch that a ring was disabled, enabled or given another HopID, so the switch keeps
+its credits, and the block keeps them right over those changes.
+
+The switch returns one transmit credit per packet that it can take for a HopID. The block counts these credits
+per HopID, from 0 to 255, in one record for each transmit ring, and a credit is counted in the record of its
+HopID whether or not a ring is enabled with that HopID when it arrives. A transmit ring sends a packet only while
+the count of its HopID is above zero, and takes one credit for each packet.
+
+For each HopID of its receive rings the block grants the switch one credit, because each ring has staging for
+exactly one packet. The block remembers each HopID under which it has granted a credit, in one record for each
+receive ring, until ``rst_n``. Enabling a receive ring grants a credit under its HopID only when no record holds
+that HopID, and a staged packet's credit is returned when the packet has been drained or discarded.
 
 APB
 ~~~
@@ -237,13 +245,21 @@ if the count has passed it, and TIMEOUT 0 stops the timer. Software clears IRQ_P
 Enable, disable and errors
 --------------------------
 
-Enabling a ring (ENABLE written from 0 to 1) sets TAIL, HEAD and the ring's internal pointers to 0, clears
-ERROR, IRQ_PENDING, the moderation timer and the credit count. A receive ring then returns one credit under
-its HopID.
+Enabling a ring (ENABLE written from 0 to 1) sets TAIL, HEAD and the ring's internal pointers to 0 and clears
+ERROR, IRQ_PENDING and the moderation timer. A transmit ring then sends on the credits counted for its HopID,
+and a receive ring grants one credit under its HopID unless a record holds that HopID (section Switch streams).
+A disable and an enable with the same HopID therefore keep the credits on both streams, and so does a HopID
+moved from one ring to another. Software must move a HopID only once the ring that held it reads IDLE.
+The records are as many as the rings of a direction. An enable with a HopID that no record holds, while every
+record is in use, takes a record of a HopID that no enabled or busy ring uses: its transmit credits and open
+frame are forgotten, and on receive a later enable with the forgotten HopID grants a second credit.
 
 Disabling a ring (ENABLE written from 1 to 0) stops it: no new descriptor fetch, frame read or packet is
 started for it. Transfers already issued complete. On transmit, a packet whose first read has been issued is
-still sent. On receive, the ring no longer matches arriving packets from the next header on; a packet that it
+still sent. A frame whose first packet has been sent and that the disable cuts short is ended at the receiver by
+a closing packet: a header with the ring's EOF_PDF and Length 1, and one payload beat of zeros. It is sent under
+the frame's HopID before the next packet on that HopID, once a ring is enabled with it and has a credit, and takes
+one credit. It is not sent while the ring is disabled, and IDLE does not wait for it. On receive, the ring no longer matches arriving packets from the next header on; a packet that it
 holds or is receiving is discarded when it ends, and its credit is returned under the HopID it arrived with.
 Prefetched descriptors are dropped, and no descriptor is written back for the unfinished frame or buffer.
 A descriptor that is still on its way into the ring at the disable, from memory or from the ring's prefetched
@@ -261,9 +277,12 @@ ring, waiting for IDLE, and enabling it again. A transfer that fails after the d
 IRQ_PENDING or not, and the next enable clears both. A writeback with an OKAY response after the ring stopped on
 an error may set IRQ_PENDING or start the timer as any writeback does, and HEAD does not pass the failed
 descriptor. A failed
-transmit frame read stops that frame: the packet that held the failed beat and every later packet of the frame
-are not sent, their credits stay with the ring, and the descriptor is written back with ERR and COUNT equal to
-the bytes sent. A failed receive data write sets ERR in the status of the descriptor that it wrote into, and
+transmit frame read stops that frame. If an earlier packet of the frame has been sent, the packet that held the
+failed beat is replaced by a closing packet, as after a disable, which uses that packet's credit. Otherwise
+nothing of the frame is sent. Every later packet of the frame is not sent, and its credit stays with the HopID.
+The descriptor is written back with ERR and COUNT equal to the frame's bytes sent before the closing packet. A
+frame read that fails after its ring was disabled ends the frame in the same way, with no writeback. A ring
+stopped by an error with a frame open ends it after the next enable, as after a disable. A failed receive data write sets ERR in the status of the descriptor that it wrote into, and
 reception goes on.
 
 Resets
@@ -307,7 +326,7 @@ Offset Name        Access Fields (reset 0 unless noted)
 0x10   TAIL        RW     15:0 TAIL
 0x14   HEAD        RO     15:0 HEAD
 0x18   STATUS      RO/W1C 0 IRQ_PENDING (write 1 clears). 1 IDLE (reset 1). 2 ERROR. 15:8 CREDIT (transmit
-                          credit count; 0 on receive rings).
+                          credit count of the ring's HopID; 0 on receive rings).
 0x1C   MOD         RW     7:0 TIMEOUT, in units of 64 cycles of clk. 0 turns moderation off.
 ====== =========== ====== ============================================================================================
 
@@ -336,8 +355,8 @@ Offset Name           Access Fields
 0x404  CONFIG         RO     4:0 RINGS
 0x408  RX_DISCARD     RW     15:0 receive packets that matched no enabled ring.
 0x40C  RX_OVERRUN     RW     15:0 receive packets for a ring whose staging was occupied.
-0x410  TX_CRD_DROP    RW     15:0 transmit credits dropped: no enabled transmit ring had the HopID, or the
-                             ring's count was at 255.
+0x410  TX_CRD_DROP    RW     15:0 transmit credits dropped: no record held the HopID, or its count was at
+                             255.
 0x414  IRQ_WIRES      RO     31:0 the present value of irq
 ====== ============== ====== =================================================================================
 
@@ -351,9 +370,10 @@ Where two requests reach one register or resource in the same cycle of ``clk``, 
 =================================================== =========================================================
 Requests                                            Outcome
 =================================================== =========================================================
-A credit returned and a credit used on one ring      Both count: the credit count is unchanged.
-A credit returned in the cycle a ring is enabled     Matched against the rings enabled before the write:
-                                                     dropped and counted unless another ring holds the HopID.
+A credit returned and a credit used on one HopID     Both count: the credit count is unchanged.
+A credit returned while a transmit ring's enable     Counted once: in the record that the enable gives the
+looks up the record of its HopID                     HopID, or dropped and counted if it came before the
+                                                     CTRL write and no record held the HopID.
 IRQ_PENDING set by hardware and cleared by software  It stays set.
 A counter cleared by software and counting an event  The event is counted after the clear (value 1).
 A packet header for a ring in the cycle it is        Matched against the ring's enable before the write.

@@ -230,6 +230,8 @@ Not covered
 * Counter saturation at 0xFFFF, which takes 65,535 events.
 * Duration of the APB wait states. Only the outcome of each access is checked.
 * ``RINGS`` below 16 is supported by reading CONFIG, but only the default was simulated.
+* Transmit and receive credit records when every record is in use, and a HopID moved to a ring while the
+  ring that held it is still busy. The second testbench covers the moves of a HopID between idle rings.
 * Faults that the ports cannot show: a descriptor loaded into the buffer state of a stopped receive ring,
   and a descriptor queue entry written during a reset or in the cycle after a single-edge reset. Both are
   written again before they are used. The section Mutants gives the argument.
@@ -237,7 +239,9 @@ Not covered
 Mutants
 -------
 
-The mutation check of the sign-off injects faults into the RTL and runs this testbench on each. The table
+The mutation check of the sign-off injects faults into the RTL and runs this testbench on each. It needs
+every run to pass on the unmodified RTL, so it has not run since the credit records went in (section Second
+testbench), and the results below are those of release 1.3's RTL. The table
 lists the three faults that the runs left alive up to release 1.0, with the run that now reaches each. The
 sign-off's own result for each is that of run 20 in the runs table. Every case was reproduced on a copy of the RTL with exactly that
 fault, and a copy of the unmodified RTL with a display on the fault's condition shows how often a run reaches
@@ -292,11 +296,17 @@ The sign-off of ``hia16`` draws its mutants from the RTL copy at 16 rings, and t
 Second testbench
 ----------------
 
-``hia_tb_extra`` checks the rules that replace the interface's credit rules: receive and transmit credits
-kept over a disable and an enable and over a HopID moved to another ring, frames cut short by a failed read
-or a disable, and receive throughput with slow AXI responses. It instantiates the same top, reads the ring
-count from CONFIG and shares no code with ``hia_tb``. It keeps the same rules as the sign-off bench, and its
-reference is the behaviour stated in each check, not ``hia_ref``.
+``hia_tb_extra`` checks the interface's rules on credits kept over a disable and an enable and over a HopID
+moved to another ring, on frames cut short by a failed read or a disable, and on receive throughput with slow AXI
+responses. It instantiates the same top, reads the ring count from CONFIG and shares no code with ``hia_tb``. It
+keeps the same rules as the sign-off bench, and its reference is the behaviour stated in each check, not
+``hia_ref``.
+
+``hia_tb`` and ``hia_ref`` are locked, and three of their runs state the earlier rules. Their switch forgets the
+receive credit of a ring's HopID when the ring reads IDLE and waits for a new one at the next enable, and their
+model expects no closing packet. The runs ``registers``, ``errors`` and ``disable`` therefore fail on the present
+RTL, at their first re-enabled receive ring or first closing packet, and they stand in the sign-off's pending
+list with the coverage and mutant checks, which need every run to pass.
 
 ================================ ========================================================================
 File                             Contents
@@ -359,7 +369,7 @@ testbench in ``build/bench_extra`` and runs them, and ``make bench-extra-four-st
 four-state simulator. A run stops at its first failure, and ``+keep_going`` lets it go on to show the later
 checks.
 
-Release 1.3 follows the earlier rules, so every run fails on it. The first failure of each run is the
+Release 1.3 follows the earlier rules, so every run of ``hia_tb_extra`` fails on it. The first failure of each run is the
 following, at 12 and at 16 rings.
 
 =========================== ===============================================================================
