@@ -391,6 +391,7 @@ Throughput
 With ``clk`` at 943 ps, each direction sends or accepts one 256-byte packet every 17 cycles (127.7 Gb/s) when
 frames are at least 1 KB at any byte offset, in both directions at once, with all rings active, the switch ready,
 AXI read data within 96 cycles of the AR handshake and write responses within 96 cycles of the last W beat.
-Receive alone keeps that rate with frames of one 256-byte packet into buffers at offset 0. With both directions
-busy, frames of 256 bytes run at one packet every 18 cycles, because each frame then needs 18 beats on each AXI
-channel: 16 data beats, a descriptor fetch beat and a writeback beat.
+One direction alone keeps that rate with frames of 256 bytes at 16-byte aligned addresses, received into
+buffers at offset 0. With both directions busy, frames of 256 bytes run at one packet every 18 cycles over a long
+run, and at most 18.1 over a window of 400 packets, because each frame then needs 18 beats on each AXI channel: 16
+data beats, a descriptor fetch beat and a writeback beat.

@@ -275,6 +275,16 @@ is written to staging within five cycles of the header's acceptance. Each ring h
 words), bank ring[3] and word {ring[2:0], beat}. A staged packet keeps the HopID it arrived with, and its credit
 is returned under that HopID.
 
+Every receive credit that the block has granted stays with the switch, held or spent on a packet whose credit
+comes back, so the block grants at most one per HopID. The grant unit (``hia_rx_grant``) keeps ``RINGS`` records
+of a valid bit and a HopID, one place per ring, cleared only by reset. An enable compares its HopID with every
+record in the cycle after the enable pulse. A hit sends no credit, and the hit record moves to the enabling
+ring's place while that place's record moves to where the hit was. A miss sends one credit and writes the HopID
+into the ring's place, and the place's old record moves to the lowest free place, or is dropped when every place
+holds one. The HopID of an enabled ring therefore always sits in that ring's place, and only a HopID that no
+enabled ring holds can be dropped. The credit leaves five cycles after the enable, and the ring reads busy until
+then.
+
 The drain engine picks round robin among the rings that hold a complete packet and a descriptor, so a ring
 without a descriptor holds back only its own staging and credit. It reads staging, aligns to the buffer's byte
 offset in two registered stages and issues AW and W with byte strobes, with AXI ID 0. Each ring's trailing
@@ -303,6 +313,11 @@ descriptor beat (a fetch of four descriptors serves four frames, one beat each),
 of the frame's four packets. W carries at most 65 data beats and two writebacks, 67 beats. Frames of at least 1 KB
 therefore run at 17 cycles per packet at any byte offset. A 256-byte frame needs 18 beats on each channel (16 or
 17 data beats and the descriptor traffic), so frames that short run at one packet every 18 cycles, 120.6 Gb/s.
+This misses the requirement's 17 cycles per packet for 256-byte frames in both directions at once, because the
+AXI port moves one beat a cycle on each channel. One direction alone keeps 17 cycles per packet with such
+frames at 16-byte aligned addresses. Over a window of 400 packets a direction can read up to 0.09 above 18,
+because the window's two ends fall anywhere within a frame period, so the bound that the testbenches hold for
+256-byte frames in both directions is 18.1.
 
 A transmit slot is held from the packet's first read request until its last beat is sent, which is the read
 latency plus about 38 cycles: 16 of fill, 3 of alignment, 17 of sending and 2 in the register slices at the
@@ -311,12 +326,17 @@ interface states 96 cycles, counted from the AR handshake to the first R beat, a
 responses from the last W beat.
 
 With AXI responses after up to 96 cycles, transmit of one-packet frames of 256 bytes still runs at 17 cycles
-per packet. A slot is held 96 + 36 = 132 cycles, under the 136 that eight slots cover. The transmit writeback
+per packet. A slot is held about 96 + 38 = 134 cycles, under the 136 that eight slots cover. The transmit writeback
 queue holds an entry only until its packet leaves, not until the B response. The writeback engine keeps 16
 tags until their B responses, and a writeback is held for about 96 + 20 = 116 cycles, so at one writeback
 every 17 cycles it needs 7 tags alone and 13 with both directions at 18 cycles per packet. The prefetcher keeps
-16 fetch tags and one fetch per ring, and each fetch serves up to four frames. None of these limits transmit,
-and the bench measured 17.00 cycles per packet with read and write responses after 40, 60 and 96 cycles.
+16 fetch tags and one fetch per ring, and each fetch serves up to four frames. None of these limits transmit.
+
+On receive, a closed buffer waits in a queue of eight until the B response of its last burst, which is about the
+write latency plus 29 cycles. Eight entries sustain one-packet frames at 17 cycles per packet up to a write
+latency of 8 x 17 - 29 = 107 cycles. The 16 burst tags are each held from AW to B, about the latency plus 23
+cycles, and a 256-byte packet into a buffer aligned to 64 bytes usually takes two bursts, so they last up to
+about 16 x 17 / 2 - 23 = 113 cycles.
 
 When every transmit ring holds a single credit, every packet suspends its frame. The per-ring leftover register
 keeps a frame of L bytes to at most ceil(L / 16) + 1 read beats, so the budget above still holds.
