@@ -62,8 +62,8 @@ R1 to R5. The plan was then fixed as below. Runs are named as the testbench name
    * - D10
      - high
      - 256-byte frames need 18 beats per packet on R and W.
-     - Conditions derived from the AXI port: 17 cycles for frames of 1 KB and more, 18 for 256-byte frames.
-     - Runs ``workload`` and ``short_frames``
+     - None within the AXI port's beat a cycle: 17 cycles for frames of 1 KB and more and for one direction alone, 18 for 256-byte frames in both directions, which misses the requirement's 17 and stands as a miss.
+     - Runs ``workload`` and ``short_frames``; sign-off goal ``bench_short_frame_packet_cycles`` (pending); ``hia_tb_extra`` runs ``slow_reads``, ``slow_writes`` and ``short_frames_both``
    * - D11
      - medium
      - A buffered LVT trunk from the south-west pin exceeds 350 ps of insertion.
@@ -104,6 +104,43 @@ The first review also found sound, by working them through: the widths (46-bit r
 256 staging words, 128 buffer words, 32 wires with 5-bit vectors), the pin counts per edge against the M4 and M5
 tracks, the receive latencies, the single-cycle HopID match, the port budgets around the memory read paths, and the
 order of data response, writeback response and interrupt.
+
+Credits over a disable and frames cut short
+-------------------------------------------
+
+Four faults found at the ports after release 1.3 changed the credit and frame rules and added credit records
+to both directions. They and the faults that a review of the new design showed are listed below. Tests named
+without a testbench are runs of ``hia_tb_extra``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - D14
+     - high
+     - A receive ring with HopID h is enabled, disabled with no traffic and enabled again, and grants a second credit under h while the switch still holds the first. The switch sends two packets back to back, and the second is lost in RX_OVERRUN. A HopID moved to another receive ring does the same.
+     - Grant records, one per ring place: an enable grants a credit only for a HopID that no record holds.
+     - ``rx_credits``
+   * - D15
+     - high
+     - A transmit ring that holds all eight credits of its path is disabled and enabled. The enable clears its count, credits returned while it is disabled are dropped, and it never sends again.
+     - Credit records per HopID, kept over a disable, an enable and a move of the HopID, counting while no ring is enabled with it.
+     - ``tx_credits``
+   * - D16
+     - high
+     - A 700-byte frame whose read fails in its second packet, or a frame cut by a disable after two packets, never sends EOF_PDF, and the receiver joins the next frame to it (556 bytes for 256 and 300).
+     - A closing packet (EOF_PDF, Length 1, one zero beat) in place of the failed packet, or before the HopID's next packet after an enable.
+     - ``cut_frames``
+   * - D17
+     - medium
+     - Receive of one-packet frames with write responses after 60 cycles runs at 22.25 cycles per packet, because four closed buffers wait for their B responses.
+     - A queue of eight, which covers 107 cycles of write latency.
+     - ``slow_writes +latency=60`` and ``+latency=96``
 
 Sixteen-ring derivative
 -----------------------
