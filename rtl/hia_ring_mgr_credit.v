@@ -69,12 +69,13 @@ module hia_ring_mgr_credit #(
     reg [3:0]       prev;
     reg             prev_ok;
     reg             prev_unused;
+    reg             found_blank;
+    reg [3:0]       blank_at;
     reg             found_free;
     reg [3:0]       free_at;
     reg             found_unused;
     reg [3:0]       unused_at;
     reg             making;
-    reg             by_free;
     reg [7:0]       early_count;
 
     // the record under the walk
@@ -153,10 +154,28 @@ module hia_ring_mgr_credit #(
     reg [RINGS-1:0] full;
     reg [RINGS-1:0] accept;
 
+    // uses of the records
+    wire [3:0] take_rec    = ptr_of(take_ring, link_ptr);
+    wire [3:0] restore_rec = ptr_of(restore_ring, link_ptr);
+    wire [3:0] open_rec    = ptr_of(open_ring, link_ptr);
+
+    // a returned credit is refused only where the count has no room after the take and the restore of
+    // the same cycle
+    reg [RINGS-1:0] take_hit;
+    reg [RINGS-1:0] restore_hit;
+    reg [RINGS-1:0] room_two;
+
     always @(*)
         for (i = 0; i < RINGS; i = i + 1) begin
             full[i] = &rec_count[i*8 +: 8];
-            accept[i] = match_q[i] & ~full[i];
+            room_two[i] = rec_count[i*8+1 +: 7] != 7'h7F;
+            take_hit[i] = take & (take_rec == i[3:0]);
+            restore_hit[i] = restore & (restore_rec == i[3:0]);
+            case ({restore_hit[i], take_hit[i]})
+                2'b01:   accept[i] = match_q[i];
+                2'b10:   accept[i] = match_q[i] & room_two[i];
+                default: accept[i] = match_q[i] & ~full[i];
+            endcase
         end
 
     wire       early_add  = early_q & ~|match_q & ~&early_count;
@@ -168,23 +187,14 @@ module hia_ring_mgr_credit #(
         else
             drop <= check_q & ~|accept & ~early_add;
 
-    // uses of the records
-    wire [3:0] take_rec    = ptr_of(take_ring, link_ptr);
-    wire [3:0] restore_rec = ptr_of(restore_ring, link_ptr);
-    wire [3:0] open_rec    = ptr_of(open_ring, link_ptr);
-
     wire load = (state == LINK) & making;
-
-    // a free record is not taken while a credit of its old HopID is on its way into the count
-    wire k_credit = |((match_q | match_now) & ({{(RINGS-1){1'b0}}, 1'b1} << k));
-    wire retry    = by_free & (~k_free | k_credit);
 
     genvar g;
     generate
         for (g = 0; g < RINGS; g = g + 1) begin : record
             wire [7:0] count  = rec_count[g*8 +: 8];
-            wire       take_here    = take & (take_rec == g);
-            wire       restore_here = restore & (restore_rec == g);
+            wire       take_here    = take_hit[g];
+            wire       restore_here = restore_hit[g];
 
             // every result is formed from the count alone, so the late take and restore pulses only
             // pick one of them
@@ -211,7 +221,7 @@ module hia_ring_mgr_credit #(
                 if (rst) begin
                     rec_valid[g] <= 1'b0;
                     rec_open[g] <= 1'b0;
-                end else if (state == MAKE && !retry && k == g) begin
+                end else if (state == MAKE && k == g) begin
                     rec_valid[g] <= 1'b1;
                     rec_open[g] <= 1'b0;
                 end else if (open_we && open_rec == g) begin
@@ -219,7 +229,7 @@ module hia_ring_mgr_credit #(
                 end
 
             always @(posedge clk)
-                if (state == MAKE && !retry && k == g)
+                if (state == MAKE && k == g)
                     rec_hopid[g*11 +: 11] <= walk_hopid;
         end
     endgenerate
@@ -248,6 +258,7 @@ module hia_ring_mgr_credit #(
                             if (next_ring == i[3:0])
                                 linked[i] <= 1'b0;
                         k <= 4'd0;
+                        found_blank <= 1'b0;
                         found_free <= 1'b0;
                         found_unused <= 1'b0;
                         prev_unused <= 1'b0;
@@ -255,6 +266,10 @@ module hia_ring_mgr_credit #(
                         state <= WALK;
                     end
                 WALK: begin
+                    if (!k_valid && !found_blank) begin
+                        found_blank <= 1'b1;
+                        blank_at <= k;
+                    end
                     if (k_free && !found_free) begin
                         found_free <= 1'b1;
                         free_at <= k;
@@ -274,10 +289,13 @@ module hia_ring_mgr_credit #(
                         k <= k + 4'd1;
                     end
                 end
+                // a record that never held a HopID first; an idle one of another HopID may still have
+                // credits on their way back, so it is taken only when every record holds a HopID
                 CHOOSE: begin
                     making <= 1'b1;
-                    by_free <= found_free;
-                    if (found_free)
+                    if (found_blank)
+                        k <= blank_at;
+                    else if (found_free)
                         k <= free_at;
                     else if (prev_ok && prev_unused)
                         k <= prev;
@@ -285,19 +303,12 @@ module hia_ring_mgr_credit #(
                         k <= unused_at;
                     state <= MAKE;
                 end
-                MAKE:
-                    // a free record that took a credit during the walk is kept, and the walk starts again
-                    if (retry) begin
-                        k <= 4'd0;
-                        found_free <= 1'b0;
-                        found_unused <= 1'b0;
-                        state <= WALK;
-                    end else begin
-                        for (i = 0; i < RINGS; i = i + 1)
-                            if (k_linked[i])
-                                linked[i] <= 1'b0;
-                        state <= LINK;
-                    end
+                MAKE: begin
+                    for (i = 0; i < RINGS; i = i + 1)
+                        if (k_linked[i])
+                            linked[i] <= 1'b0;
+                    state <= LINK;
+                end
                 default: begin
                     for (i = 0; i < RINGS; i = i + 1)
                         if (walk_ring == i[3:0])
