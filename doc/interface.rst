@@ -250,16 +250,18 @@ ERROR, IRQ_PENDING and the moderation timer. A transmit ring then sends on the c
 and a receive ring grants one credit under its HopID unless a record holds that HopID (section Switch streams).
 A disable and an enable with the same HopID therefore keep the credits on both streams, and so does a HopID
 moved from one ring to another. Software must move a HopID only once the ring that held it reads IDLE.
-The records are as many as the rings of a direction. An enable with a HopID that no record holds, while every
-record is in use, takes a record of a HopID that no enabled or busy ring uses: its transmit credits and open
-frame are forgotten, and on receive a later enable with the forgotten HopID grants a second credit.
+The records are as many as the rings of a direction. An enable with a HopID that no record holds takes a record
+that has never held one. Once every record holds a HopID, it takes the record of a HopID that no enabled or busy
+ring uses, and that HopID is forgotten: on transmit its credits, including those still on their way back, and its
+open frame, and on receive a later enable with it grants a second credit.
 
 Disabling a ring (ENABLE written from 1 to 0) stops it: no new descriptor fetch, frame read or packet is
 started for it. Transfers already issued complete. On transmit, a packet whose first read has been issued is
 still sent. A frame whose first packet has been sent and that the disable cuts short is ended at the receiver by
 a closing packet: a header with the ring's EOF_PDF and Length 1, and one payload beat of zeros. It is sent under
-the frame's HopID before the next packet on that HopID, once a ring is enabled with it and has a credit, and takes
-one credit. It is not sent while the ring is disabled, and IDLE does not wait for it. On receive, the ring no longer matches arriving packets from the next header on; a packet that it
+the frame's HopID before the first packet of the next frame that a ring enabled with that HopID sends, and takes
+one credit. A closing packet already planned at the disable is sent as any packet whose read has been issued.
+Otherwise none is sent while the ring is disabled, and IDLE does not wait for one. On receive, the ring no longer matches arriving packets from the next header on; a packet that it
 holds or is receiving is discarded when it ends, and its credit is returned under the HopID it arrived with.
 Prefetched descriptors are dropped, and no descriptor is written back for the unfinished frame or buffer.
 A descriptor that is still on its way into the ring at the disable, from memory or from the ring's prefetched
@@ -326,7 +328,8 @@ Offset Name        Access Fields (reset 0 unless noted)
 0x10   TAIL        RW     15:0 TAIL
 0x14   HEAD        RO     15:0 HEAD
 0x18   STATUS      RO/W1C 0 IRQ_PENDING (write 1 clears). 1 IDLE (reset 1). 2 ERROR. 15:8 CREDIT (transmit
-                          credit count of the ring's HopID; 0 on receive rings).
+                          credit count of the ring's HopID; a disabled ring shows the record it used
+                          last; 0 on receive rings).
 0x1C   MOD         RW     7:0 TIMEOUT, in units of 64 cycles of clk. 0 turns moderation off.
 ====== =========== ====== ============================================================================================
 
@@ -371,9 +374,10 @@ Where two requests reach one register or resource in the same cycle of ``clk``, 
 Requests                                            Outcome
 =================================================== =========================================================
 A credit returned and a credit used on one HopID     Both count: the credit count is unchanged.
-A credit returned while a transmit ring's enable     Counted once: in the record that the enable gives the
-looks up the record of its HopID                     HopID, or dropped and counted if it came before the
-                                                     CTRL write and no record held the HopID.
+A credit for the HopID of a transmit ring that is    Counted once. After the CTRL write's PREADY it goes
+being enabled                                        to the record that the enable gives the HopID. During
+                                                     the write it is dropped and counted unless a record
+                                                     already holds the HopID.
 IRQ_PENDING set by hardware and cleared by software  It stays set.
 A counter cleared by software and counting an event  The event is counted after the clear (value 1).
 A packet header for a ring in the cycle it is        Matched against the ring's enable before the write.

@@ -202,12 +202,15 @@ into TX_CRD_DROP only when no record holds its HopID or the count is 255. Takes,
 updates of OPEN reach the record through the ring's index.
 
 An enable of a transmit ring starts a walk over the records, one record a cycle, that links the ring to the
-record of its HopID. Without one, the walk takes the first free record (no credits, no open frame, and no
-enabled or busy ring linked to it), else the ring's previous record, else the first record that no enabled or
-busy ring uses, and makes it a record of the new HopID with count 0. Credits and open frames of a record taken
-this way are lost, not counted in TX_CRD_DROP. Credits for the new HopID that arrive during the walk are kept
-in a side counter and become the record's first count, so none is lost or counted twice. The walk takes at
-most ``RINGS`` + 3 cycles, and the ring sends nothing until it is linked. Enables that meet a walk wait for it.
+record of its HopID. Without one, the walk takes the first record that has never held a HopID. Once every record
+holds one, it takes the first idle record (no credits, no open frame, and no enabled or busy ring linked to it),
+else the ring's previous record, else the first record that no enabled or busy ring uses, and makes it a record
+of the new HopID with count 0. Credits of the old HopID, also those still on their way back, and its open frame
+are then lost, not counted in TX_CRD_DROP. Credits for the new HopID that arrive during the walk are kept in a
+side counter and become the record's first count, so none is lost or counted twice. The walk takes at most
+``RINGS`` + 3 cycles, well under the time between two APB writes, and the ring sends nothing until it is
+linked. Enables that meet a walk wait for it. A returned credit is refused only where the count has no room
+after the take and the restore of the same cycle, so a credit and a take at 255 leave the count at 255.
 
 The ring manager also owns the writeback engine. The transmit segmenter and the receive path hand it a ring, a
 status word and the descriptor's IRQ flag. It reads the ring's base from the memory, writes the status to
