@@ -999,6 +999,170 @@ module hia_tb_extra;
     check_global(RX_OVERRUN, "RX_OVERRUN", 0);
   endtask
 
+  // throughput figures over header cycles
+
+  function automatic real packet_cycles(const ref longint headers[$], input int first, input int last);
+    return real'(headers[last] - headers[first]) / real'(last - first);
+  endfunction
+
+  function automatic void check_fabric();
+    if (late_reads > 0 || late_writes > 0)
+      fail($sformatf("fabric missed its latency of %0d cycles on %0d reads and %0d writes", latency, late_reads,
+                     late_writes));
+  endfunction
+
+  task automatic check_tx_frames(int per_ring, int hop_base, bit [3:0] eof, bit [47:0] frames [MAX_RINGS][int]);
+    for (int n = 0; n < rings; n++) begin
+      wait_tx(hop_base + 23 * n, per_ring, 4000);
+      expect_tx_count(hop_base + 23 * n, per_ring, $sformatf("transmit ring %0d", n));
+      for (int k = 0; k < per_ring; k++) begin
+        check_packet(hop_base + 23 * n, k, eof, frames[n][k], 256);
+        check_writeback(0, n, k, 0, 1, 256);
+      end
+    end
+    wait_returns(1000);
+    for (int n = 0; n < rings; n++)
+      check_credit(n, 16, "at the end");
+  endtask
+
+  // transmit alone with slow reads
+
+  task automatic test_slow_reads();
+    int per_ring;
+    int total;
+    real figure;
+    real limit;
+    bit [47:0] frames [MAX_RINGS][int];
+    bit [47:0] addrs [$];
+    int lens [$];
+    limit = 17.0;
+    read_latency = latency;
+    write_latency = latency;
+    per_ring = (620 + rings - 1) / rings;
+    total = per_ring * rings;
+    for (int n = 0; n < rings; n++) begin
+      program_ring(0, n, 11'h400 + 11'(23 * n), 4'h2, 4'ha, 4);
+      enable_ring(0, n);
+      tx_auto[11'h400 + 23 * n] = 1;
+      grant(11'h400 + 23 * n, 16);
+    end
+    for (int n = 0; n < rings; n++)
+      for (int k = 0; k < per_ring; k++)
+        frames[n][k] = tx_frame(256, 0);
+    for (int n = 0; n < rings; n++) begin
+      addrs.delete();
+      lens.delete();
+      for (int k = 0; k < per_ring; k++) begin
+        addrs.push_back(frames[n][k]);
+        lens.push_back(256);
+      end
+      post_tx(n, addrs, lens);
+    end
+
+    while (tx_headers.size() < total && cycle < watchdog_cycles - 4000)
+      wait_cycles(64);
+    if (tx_headers.size() < 501) begin
+      fail($sformatf("only %0d transmit packets sent", tx_headers.size()));
+      return;
+    end
+    figure = packet_cycles(tx_headers, 100, 500);
+    $display("FIGURE tx_slow_read_packet_cycles_L%0d %.2f", latency, figure);
+    check_fabric();
+    if (figure > limit)
+      fail($sformatf("transmit takes %.2f cycles per packet with responses after %0d cycles, limit %.1f", figure,
+                     latency, limit));
+    check_tx_frames(per_ring, 11'h400, 4'ha, frames);
+  endtask
+
+  // short frames in both directions at once
+
+  task automatic test_short_frames_both();
+    int per_ring;
+    int total;
+    real tx_figure;
+    real rx_figure;
+    real limit;
+    byte unsigned f[$];
+    byte unsigned rx_frames [MAX_RINGS][int][$];
+    bit [47:0] tx_frames [MAX_RINGS][int];
+    bit [47:0] addrs [$];
+    int lens [$];
+    limit = 18.1;
+    latency = 96;
+    read_latency = latency;
+    write_latency = latency;
+    per_ring = (1220 + rings - 1) / rings;
+    total = per_ring * rings;
+
+    // receive rings with one buffer per frame
+    for (int n = 0; n < rings; n++) begin
+      program_ring(1, n, 11'h040 + 11'(17 * n), 4'h1, 4'h9, 5);
+      enable_ring(1, n);
+    end
+    for (int n = 0; n < rings; n++)
+      post_rx(n, per_ring, 256);
+
+    // transmit rings on sixteen credits each
+    for (int n = 0; n < rings; n++) begin
+      program_ring(0, n, 11'h400 + 11'(23 * n), 4'h2, 4'ha, 5);
+      enable_ring(0, n);
+      tx_auto[11'h400 + 23 * n] = 1;
+      grant(11'h400 + 23 * n, 16);
+    end
+    for (int n = 0; n < rings; n++)
+      wait_held(11'h040 + 11'(17 * n), 500, $sformatf("receive ring %0d enabled", n));
+
+    // both directions start within a few hundred cycles
+    for (int n = 0; n < rings; n++)
+      for (int k = 0; k < per_ring; k++) begin
+        tx_frames[n][k] = tx_frame(256, 0);
+        random_bytes(f, 256);
+        rx_frames[n][k] = f;
+      end
+    for (int n = 0; n < rings; n++) begin
+      addrs.delete();
+      lens.delete();
+      for (int k = 0; k < per_ring; k++) begin
+        addrs.push_back(tx_frames[n][k]);
+        lens.push_back(256);
+      end
+      post_tx(n, addrs, lens);
+    end
+    for (int k = 0; k < per_ring; k++)
+      for (int n = 0; n < rings; n++)
+        send_frame(11'h040 + 11'(17 * n), 4'h1, 4'h9, rx_frames[n][k]);
+
+    while ((tx_headers.size() < total || rx_headers.size() < total) && cycle < watchdog_cycles - 4000)
+      wait_cycles(64);
+    if (tx_headers.size() < 1101 || rx_headers.size() < 1101) begin
+      fail($sformatf("only %0d transmit and %0d receive packets passed", tx_headers.size(), rx_headers.size()));
+      return;
+    end
+    tx_figure = packet_cycles(tx_headers, 100, 1100);
+    rx_figure = packet_cycles(rx_headers, 100, 1100);
+    $display("FIGURE short_frames_both_tx_packet_cycles %.2f", tx_figure);
+    $display("FIGURE short_frames_both_rx_packet_cycles %.2f", rx_figure);
+    check_fabric();
+
+    // a window that reaches past the other direction's traffic measures one direction alone
+    if (tx_headers[1100] > rx_headers[total - 1] || rx_headers[1100] > tx_headers[total - 1] ||
+        tx_headers[100] < rx_headers[0] || rx_headers[100] < tx_headers[0])
+      fail($sformatf("windows not covered by both directions: transmit %0d to %0d, receive %0d to %0d",
+                     tx_headers[100], tx_headers[1100], rx_headers[100], rx_headers[1100]));
+    if (tx_figure > limit)
+      fail($sformatf("transmit takes %.2f cycles per packet with both directions busy, limit %.1f", tx_figure,
+                     limit));
+    if (rx_figure > limit)
+      fail($sformatf("receive takes %.2f cycles per packet with both directions busy, limit %.1f", rx_figure,
+                     limit));
+
+    check_tx_frames(per_ring, 11'h400, 4'ha, tx_frames);
+    for (int n = 0; n < rings; n++)
+      for (int k = 0; k < per_ring; k++)
+        check_rx_frame(n, k, rx_frames[n][k]);
+    check_global(RX_OVERRUN, "RX_OVERRUN", 0);
+  endtask
+
   initial begin
     bit [31:0] v;
     if (!$value$plusargs("test=%s", test))
@@ -1029,6 +1193,14 @@ module hia_tb_extra;
       "slow_writes": begin
         watchdog_cycles = 40000;
         test_slow_writes();
+      end
+      "slow_reads": begin
+        watchdog_cycles = 40000;
+        test_slow_reads();
+      end
+      "short_frames_both": begin
+        watchdog_cycles = 50000;
+        test_short_frames_both();
       end
       default: fail($sformatf("unknown test %s", test));
     endcase

@@ -120,6 +120,7 @@ package hia_extra;
   packet_c tx_log [HOPS][$];
   longint tx_due[$];
   int tx_due_hop[$];
+  longint tx_headers[$];
 
   function automatic void use_rx_hop(int h);
     foreach (rx_hops[i])

@@ -85,6 +85,7 @@ module hia_tb_extra_switch
                          hec8(header[31:8])));
         if (tx_last)
           fail("sw_tx_last on a header beat");
+        tx_headers.push_back(cycle);
         tx_cur = new();
         tx_cur.pdf = header[31:28];
         tx_cur.hop = header[26:16];
