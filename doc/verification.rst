@@ -297,9 +297,9 @@ Second testbench
 ----------------
 
 ``hia_tb_extra`` checks the interface's rules on credits kept over a disable and an enable and over a HopID
-moved to another ring, on frames cut short by a failed read or a disable, and on receive throughput with slow AXI
-responses. It instantiates the same top, reads the ring count from CONFIG and shares no code with ``hia_tb``. It
-keeps the same rules as the sign-off bench, and its reference is the behaviour stated in each check, not
+moved to another ring, on frames cut short by a failed read or a disable, and on throughput of 256-byte frames
+with slow AXI responses. It instantiates the same top, reads the ring count from CONFIG and shares no code with
+``hia_tb``. It keeps the same rules as the sign-off bench, and its reference is the behaviour stated in each check, not
 ``hia_ref``.
 
 ``hia_tb`` and ``hia_ref`` are locked, and three of their runs state the earlier rules. Their switch forgets the
@@ -323,15 +323,18 @@ The memory model answers every read burst exactly L cycles after its AR handshak
 response exactly L cycles after the last W beat of its burst. It holds ARREADY low in any cycle whose
 handshake would start a burst while the read data channel is still busy, so the latency is never
 stretched. AWREADY and WREADY are always high, and W beats may arrive ahead of their AW request. L is 12
-cycles, except in the slow_writes runs, which take it from ``+latency``. Frame reads inside one address
-range answer SLVERR.
+cycles, except in the slow_writes and slow_reads runs, which take it from ``+latency``, and in
+short_frames_both, where it is 96. Frame reads inside one address range answer SLVERR. A throughput run fails
+if the model had to answer any request later than L.
 
 The switch model keeps the receive credits it holds per HopID, also over a disable, and sends a packet only
 on a credit it holds. It fails the run as soon as it holds more than one credit for a HopID, since each ring
 stages one packet. On transmit it checks the header, the beat count and ``sw_tx_last``, fails on a packet
 beyond the credits granted to its HopID, and returns each packet's credit 2 to 10 cycles after it, or keeps
 it until the run grants it. Packets of a transmit HopID can be forwarded to a receive HopID, so that a
-receive ring of the same block sees the frames as the switch passes them on.
+receive ring of the same block sees the frames as the switch passes them on. The model records the cycle of
+every header it sends or receives, and a figure is the cycles between two headers divided by their distance
+in packets.
 
 ============================= =============================================================================
 Run                           Checks
@@ -361,16 +364,35 @@ slow_writes +latency=L        Receive alone on every ring, one-packet frames of 
                               buffers at offset 0, the switch always ready. Prints
                               ``rx_slow_write_packet_cycles_L<L>`` over packets 100 to 500 of 624
                               and fails above 17.0. Every frame is checked in memory.
+slow_reads +latency=L         Transmit alone on every ring with 16 credits each, one-packet frames of 256
+                              bytes at offset 0, the switch always ready. Prints
+                              ``tx_slow_read_packet_cycles_L<L>`` over packets 100 to 500 of 624 and fails
+                              above 17.0. Every packet is checked against its frame in memory, every
+                              descriptor must be written back with DONE, EOF and COUNT 256, and every ring
+                              must read CREDIT 16 at the end.
+short_frames_both             Every ring in both directions, L of 96. Transmit as in slow_reads, and receive
+                              one-packet frames of 256 bytes with the EOF code into buffers of 256 bytes at
+                              offset 0. Prints ``short_frames_both_tx_packet_cycles`` and
+                              ``short_frames_both_rx_packet_cycles`` over packets 100 to 1,100 of at least
+                              1,224 each way and fails if either is above 18.1. Each window must lie within
+                              the other direction's traffic. Frames, writebacks, CREDIT and RX_OVERRUN are
+                              checked as in the two runs above.
 ============================= =============================================================================
+
+The bound of short_frames_both follows from the interface, section Throughput: a 256-byte frame needs 18 beats
+on each AXI channel with both directions busy. A window of 1,000 packets can read up to about 0.09 above 18,
+because its two ends fall anywhere within a frame period.
 
 The sign-off entries are ``+test=rx_credits``, ``+test=tx_credits``, ``+test=cut_frames``,
 ``+test=slow_writes +latency=60`` and ``+test=slow_writes +latency=96``. ``make bench-extra`` builds the
-testbench in ``build/bench_extra`` and runs them, and ``make bench-extra-four-state`` repeats them in the
-four-state simulator. A run stops at its first failure, and ``+keep_going`` lets it go on to show the later
+testbench in ``build/bench_extra`` and runs them together with ``+test=slow_reads +latency=96`` and
+``+test=short_frames_both``, and ``make bench-extra-four-state`` repeats all seven in the four-state
+simulator. A run stops at its first failure, and ``+keep_going`` lets it go on to show the later
 checks.
 
-Release 1.3 follows the earlier rules, so every run of ``hia_tb_extra`` fails on it. The first failure of each run is the
-following, at 12 and at 16 rings.
+Release 1.3 follows the earlier rules, so the first five runs of ``hia_tb_extra`` fail on it. The first failure
+of each is the following, at 12 and at 16 rings. slow_reads and short_frames_both have not been run on release
+1.3.
 
 =========================== ===============================================================================
 Run                         First failure on release 1.3
