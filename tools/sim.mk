@@ -4,7 +4,7 @@ BENCH_CELLS := tb/cells/ICGx2_ASAP7_75t_SL.v
 BENCH_SOURCES := $(BENCH_CELLS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES)
 BENCH_RUNS := workload one_credit short_frames offsets resets registers errors interrupts credits starve \
               disable prefetch
-BENCH_PERIOD_NS := 0.943
+BENCH_PERIOD_NS ?= 0.943
 BENCH_DIR := $(BUILD)/bench
 BENCH_JOBS ?= 2
 
