@@ -128,9 +128,10 @@ built = "$build/handoff/hia_eco/hia.lef"
 committed = "handoff/hia.pins"
 built = "$build/handoff/hia_eco/hia.pins"
 
-# the second testbench: credits over a disable and an enable, frames cut short, slow write responses
+# the second testbench: credits over a disable and an enable, frames cut short, slow responses, and
+# 256-byte frames in both directions against the stated 18 cycles per packet
 [[extra_bench]]
 top = "hia_tb_extra"
 files = ["tb/hia_tb_extra_pkg.sv", "tb/hia_tb_extra_axi.sv", "tb/hia_tb_extra_switch.sv", "tb/hia_tb_extra.sv"]
 plusargs = ["+test=rx_credits", "+test=tx_credits", "+test=cut_frames", "+test=slow_writes +latency=60",
-            "+test=slow_writes +latency=96"]
+            "+test=slow_writes +latency=96", "+test=slow_reads +latency=96", "+test=short_frames_both"]
