@@ -109,7 +109,8 @@ Credits over a disable and frames cut short
 -------------------------------------------
 
 Four faults found at the ports after release 1.3 changed the credit and frame rules and added credit records
-to both directions. They and the faults that a review of the new design showed are listed below. Tests named
+to both directions. They are D14 to D17 below. The new design was then reviewed by reading its RTL against the
+interface and by simulating the transmit credit unit alone, which showed R6 to R8. Tests named
 without a testbench are runs of ``hia_tb_extra``.
 
 .. list-table::
@@ -141,6 +142,21 @@ without a testbench are runs of ``hia_tb_extra``.
      - Receive of one-packet frames with write responses after 60 cycles runs at 22.25 cycles per packet, because four closed buffers wait for their B responses.
      - A queue of eight, which covers 107 cycles of write latency.
      - ``slow_writes +latency=60`` and ``+latency=96``
+   * - R6
+     - high
+     - Transmit ring 0 sends one packet on HopID 100 and is disabled. Ring 1 is enabled with HopID 200 and takes record 0, whose count is 0, although eleven records never held a HopID. The switch then returns the credit of ring 0's packet, which is dropped, and ring 0 enabled again with HopID 100 never sends.
+     - An enable takes a record that never held a HopID first, and one of another HopID only when every record holds one.
+     - ``tx_credits``
+   * - R7
+     - high
+     - With R6's choice, a walk that kept finding credits on the record it was about to take started again, and the credits of a second enable that waited behind it were dropped.
+     - The walk no longer restarts and ends within ``RINGS`` + 3 cycles, under the time between two APB writes, so no enable waits behind another.
+     - By the bound on the walk and the APB access time (specification, sections Ring manager and Clocks and resets)
+   * - R8
+     - medium
+     - At a count of 255, a returned credit and a take in one cycle left 254 and counted a drop, and a credit and a restore at 254 lost one credit without counting it.
+     - A returned credit is refused only where the count has no room after the take and the restore of the same cycle.
+     - ``tx_credits``
 
 Sixteen-ring derivative
 -----------------------
