@@ -3,8 +3,8 @@ Release notes
 
 Each release is a recorded ``make signoff`` from a clean checkout, a commit of ``runs/signoff.csv`` with its
 figures, and a release run at that commit with the release bars. The runs are numbered as in the table of runs
-under ``runs/``. RTL freeze is at commit ``cddda3e`` (specification, section RTL freeze), and no release since
-1.0 carries an RTL change.
+under ``runs/``. RTL freeze is at commit ``cddda3e`` (specification, section RTL freeze), and no release up to 1.3
+carries an RTL change.
 
 ============ ============ ================================== ==============================
 Release      Commit       Levels                             Recorded run, release run
@@ -14,6 +14,32 @@ Release      Commit       Levels                             Recorded run, relea
 1.1          ``525bc97``  hia, hia_eco                       20, 21
 1.0          ``da5e210``  hia, hia_eco                       17, 18
 ============ ============ ================================== ==============================
+
+Changes after 1.3
+-----------------
+
+These changes are not released. They change the RTL after freeze, so every level has a new layout, and no
+level is signed off (README, section Status).
+
+- The block keeps the switch's credits right over a disable and an enable of a ring and over a HopID moved
+  from one ring to another. Transmit credits are counted per HopID in credit records (``hia_ring_mgr_credit``),
+  which replace the rings' own counters, and the receive path grants at most one credit per HopID from its
+  grant records (``hia_rx_grant``). Design review rows D14 and D15, R6 to R8.
+- A frame cut short after its first packet, by a failed read, a disable or an error stop, is ended at the
+  receiver by a closing packet with EOF_PDF and Length 1. Design review row D16.
+- The receive writeback queue holds eight closed buffers instead of four, so one-packet frames keep 17 cycles
+  per packet with write responses after up to 96 cycles. Design review row D17.
+- The interface states the latency bound of 96 cycles, the credit records and the closing packet, and settles
+  fourteen points of behaviour at the ports that it had left open. The specification states the miss of the
+  requirement's 17 cycles per packet for 256-byte frames in both directions, with the bound of 18.1 that the
+  testbenches hold.
+- A second testbench, ``hia_tb_extra``, with seven runs on the new rules and the rates, runs in every level's
+  sign-off beside the locked one. Three locked runs state the earlier rules and fail, and stand in
+  ``signoff/pending`` with the coverage and mutant checks that need them.
+- The locked limits add the requirement's goal of 17 cycles per packet for 256-byte frames at every level and
+  ``hia16``'s power goal of 94 mW. Both are missed and stand in ``signoff/pending``.
+- CI and ``make signoff`` accept a failing project check only where each failing item stands in
+  ``signoff/pending``. The starting utilization of 57.3% is such an item.
 
 Release 1.3
 -----------

@@ -454,8 +454,8 @@ findings with the run that covers each are in the design review.
 RTL freeze
 ----------
 
-The RTL is frozen as it stands at commit ``cddda3e``: the files under ``rtl/`` and the memory models under
-``macros/`` have not changed since. The first whole sign-off of the layout (run 7 in the runs table) called for no
+The RTL was frozen as it stood at commit ``cddda3e``, and the files under ``rtl/`` and the memory models under
+``macros/`` stayed so through release 1.3. The first whole sign-off of the layout (run 7 in the runs table) called for no
 RTL change: its timing, crossings, equivalence, RTL-to-netlist and coverage checks passed, and its structure
 failures were constant outputs and unread inputs that the interface defines, now allowed with their reasons in
 the sign-off configuration. The outline was fixed from the scan netlist of this RTL (section Floorplan).
@@ -465,6 +465,12 @@ test, named in its commit, and the coverage check runs in every landing's checks
 
 The tests added for release 1.1 (Bluestem-HIA verification, section Mutants) pass on the frozen RTL, so
 release 1.1 carries no RTL change.
+
+After release 1.3 the RTL changed for four faults found at the ports and three that the review of their mend
+showed (Bluestem-HIA design review, rows D14 to D17 and R6 to R8): the transmit credit records, the receive
+grant records, the closing packet of a frame cut short and a receive writeback queue of eight. The outline
+stayed as fixed at freeze, so the starting utilization of the new scan netlist is above the plan's 54%
+(section Floorplan).
 
 Kit update
 ----------
