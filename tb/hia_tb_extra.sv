@@ -692,10 +692,48 @@ module hia_tb_extra;
   task automatic test_tx_credits();
     bit [10:0] ht;
     bit [10:0] ht2;
+    bit [10:0] ha;
+    bit [10:0] hb;
+    bit [10:0] hc;
     bit [47:0] a;
     bit [47:0] b;
+    int granted;
+    int sent;
+    bit [31:0] credit;
+    bit [31:0] dropped;
     ht = 11'h2a1;
     ht2 = 11'h1b3;
+    ha = 11'h0c5;
+    hb = 11'h0d6;
+    hc = 11'h6e2;
+
+    // late credit of an idle HopID over an enable with a new HopID
+    program_ring(0, 2, ha, 4'h1, 4'h9, 2);
+    enable_ring(0, 2);
+    grant(ha, 1);
+    wait_cycles(40);
+    check_credit(2, 1, "after one credit");
+    a = tx_frame(256, 0);
+    post_tx(2, '{a}, '{256});
+    wait_tx(ha, 1, 3000);
+    check_packet(ha, 0, 4'h9, a, 256);
+    check_writeback(0, 2, 0, 0, 1, 256);
+    disable_ring(0, 2);
+    wait_idle(0, 2);
+    program_ring(0, 3, hb, 4'h1, 4'h9, 2);
+    enable_ring(0, 3);
+    wait_cycles(40);
+    grant(ha, tx_kept[ha]);
+    tx_kept[ha] = 0;
+    wait_returns(200);
+    enable_ring(0, 2);
+    check_credit(2, 1, "after the late credit of its HopID");
+    a = tx_frame(256, 0);
+    post_tx(2, '{a}, '{256});
+    wait_tx(ha, 2, 3000);
+    check_packet(ha, 1, 4'h9, a, 256);
+    check_writeback(0, 2, 0, 0, 1, 256);
+    check_global(TX_CRD_DROP, "TX_CRD_DROP after the late credit", 0);
 
     // two frames on eight credits
     program_ring(0, 0, ht, 4'h3, 4'hc, 2);
@@ -798,6 +836,43 @@ module hia_tb_extra;
     check_global(TX_CRD_DROP, "TX_CRD_DROP after a credit over 255", 2);
     check_credit(1, 255, "after a credit over 255");
     expect_tx_count(ht, 9, "end");
+
+    // credits returned every cycle while packets take them at 255
+    wr(TX_CRD_DROP, 0);
+    program_ring(0, 4, hc, 4'h2, 4'ha, 2);
+    enable_ring(0, 4);
+    grant(hc, 255);
+    wait_returns(600);
+    check_credit(4, 255, "after 255 credits");
+    check_global(TX_CRD_DROP, "TX_CRD_DROP at 255 credits", 0);
+    tx_auto[hc] = 1;
+    grant(hc, 500);
+    a = tx_frame(2048, 0);
+    b = tx_frame(1000, 8);
+    post_tx(4, '{a, b}, '{2048, 1000});
+    wait_tx(hc, 12, 3000);
+
+    // the stream must outlast the last take, so that the count ends at 255
+    if (tx_granted[hc] > 255 + 500 - 16)
+      fail($sformatf("credit stream of HopID %03h nearly over at its last packet, %0d granted", hc,
+                     tx_granted[hc]));
+    check_writeback(0, 4, 1, 0, 1, 1000);
+    wait_returns(1000);
+    expect_tx_count(hc, 12, "transmit ring 4 at 255 credits");
+    check_packet(hc, 7, 4'ha, a + 1792, 256);
+    check_packet(hc, 11, 4'ha, b + 768, 232);
+    granted = tx_granted[hc];
+    sent = tx_log[hc].size();
+    rd(reg_addr(0, 4, STATUS), credit);
+    rd(TX_CRD_DROP, dropped);
+    $display("transmit ring 4: %0d credits granted, %0d packets, CREDIT %0d, TX_CRD_DROP %0d", granted, sent,
+             credit[15:8], dropped);
+    if (credit[15:8] + dropped + sent != granted)
+      fail($sformatf("CREDIT %0d + TX_CRD_DROP %0d + %0d packets is not the %0d credits granted", credit[15:8],
+                     dropped, sent, granted));
+    if (credit[15:8] != 255 || dropped != granted - 255 - sent)
+      fail($sformatf("CREDIT %0d and TX_CRD_DROP %0d, expected 255 and %0d", credit[15:8], dropped,
+                     granted - 255 - sent));
   endtask
 
   // frames cut short, looped back to a receive ring
