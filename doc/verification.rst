@@ -345,13 +345,21 @@ rx_credits                    A receive ring disabled and enabled again without 
                               enabled with that HopID grants none. A HopID moved to another ring grants
                               none, keeps its record after that ring is enabled again, and the first ring
                               gets one credit under its new HopID. Every frame is checked in memory.
-tx_credits                    Eight credits, frames of 300 bytes at offset 0 and 100 bytes at offset 3,
-                              then CREDIT 8. A disable and an enable keep CREDIT 8, and a 300-byte frame
-                              at offset 5 leaves without a new credit. A credit returned while the ring is
-                              disabled is counted. A HopID moved to another ring brings its count, and the
-                              first ring starts at 0 with a new HopID. 100 credits spread over an enable
-                              are all counted. TX_CRD_DROP counts one credit on an unused HopID and one
-                              over 255, and nothing else.
+tx_credits                    Ring 2 sends a 256-byte frame on one credit, which the switch keeps back
+                              while ring 2 is disabled and ring 3 is enabled with a new HopID, with most
+                              records never used. The credit then returns, and after its enable ring 2
+                              reads CREDIT 1 and sends its next frame with TX_CRD_DROP 0. Eight credits,
+                              frames of 300 bytes at offset 0 and 100 bytes at offset 3, then CREDIT 8. A
+                              disable and an enable keep CREDIT 8, and a 300-byte frame at offset 5 leaves
+                              without a new credit. A credit returned while the ring is disabled is
+                              counted. A HopID moved to another ring brings its count, and the first ring
+                              starts at 0 with a new HopID. 100 credits spread over an enable are all
+                              counted. TX_CRD_DROP counts one credit on an unused HopID and one over 255,
+                              and nothing else. Ring 4 at 255 credits sends 12 packets while the switch
+                              returns a credit in every cycle, and must end at CREDIT 255 with TX_CRD_DROP
+                              (cleared before) equal to the credits granted above 255 less the packets. The
+                              ports do not show the cycle in which a packet takes its credit, so a credit
+                              that meets that take at 255 is checked only through these totals.
 cut_frames                    A failed read in a frame's first packet sends nothing. A failed read in the
                               second packet of a 700-byte frame sends packet 0, a closing packet (EOF_PDF,
                               Length 1, 16 zero bytes) and then the next frame, and the looped receive ring
