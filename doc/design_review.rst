@@ -156,7 +156,7 @@ without a testbench are runs of ``hia_tb_extra``.
      - medium
      - At a count of 255, a returned credit and a take in one cycle left 254 and counted a drop, and a credit and a restore at 254 lost one credit without counting it.
      - A returned credit is refused only where the count has no room after the take and the restore of the same cycle.
-     - ``tx_credits``
+     - ``tx_credits`` checks the totals at 255. The cycle of a take is not seen at the ports, so the meeting itself is not told apart.
 
 Sixteen-ring derivative
 -----------------------
