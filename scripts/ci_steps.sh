@@ -62,6 +62,8 @@ function_lane() {
     step "sign-off function and coverage checks" signoff_ok build/ci/function.log \
         signoff run signoff/hia.toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/function
     step "pin comparison on a moved pin" make check-pins-selftest
+    step "second testbench, its seven runs" make bench-extra BENCH_JOBS=4
+    step "second testbench at 833 ps" make bench-extra BENCH_JOBS=4 BENCH_PERIOD_NS=0.833
 }
 
 hia_lane() {
@@ -85,6 +87,7 @@ fast_lane() {
 
 hia16_lane() {
     step "hia16: RTL copy with sixteen rings, and the kit update" make hia16-rtl-copy hia16-kit
+    step "hia16: second testbench at sixteen rings" make hia16-bench-extra BENCH_JOBS=4
     step "hia16: sign-off lock, design and testbench" signoff_ok build/ci/hia16.log \
         signoff run signoff/hia16.toml --only lock,design,bench -j 4 --out build/ci/hia16
     step "hia16: flow through global placement" make hia16-flow-ci
