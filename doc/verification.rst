@@ -391,11 +391,13 @@ The bound of short_frames_both follows from the interface, section Throughput: a
 on each AXI channel with both directions busy. A window of 1,000 packets can read up to about 0.09 above 18,
 because its two ends fall anywhere within a frame period.
 
-The sign-off entries are ``+test=rx_credits``, ``+test=tx_credits``, ``+test=cut_frames``,
-``+test=slow_writes +latency=60`` and ``+test=slow_writes +latency=96``. ``make bench-extra`` builds the
-testbench in ``build/bench_extra`` and runs them together with ``+test=slow_reads +latency=96`` and
-``+test=short_frames_both``, and ``make bench-extra-four-state`` repeats all seven in the four-state
-simulator. A run stops at its first failure, and ``+keep_going`` lets it go on to show the later
+Every level's sign-off lists the seven runs (``+test=rx_credits``, ``+test=tx_credits``, ``+test=cut_frames``,
+``+test=slow_writes +latency=60``, ``+test=slow_writes +latency=96``, ``+test=slow_reads +latency=96`` and
+``+test=short_frames_both``) as an extra bench, which it runs only inside its coverage and mutant checks. Those
+checks stay open while three locked runs fail, so CI and ``make signoff`` also run the seven by themselves:
+``make bench-extra`` builds the testbench in ``build/bench_extra`` and runs them, at 943 ps and again at
+833 ps, and ``make hia16-bench-extra`` at sixteen rings. ``make bench-extra-four-state`` repeats them in the
+four-state simulator. A run stops at its first failure, and ``+keep_going`` lets it go on to show the later
 checks.
 
 Release 1.3 follows the earlier rules, so the first five runs of ``hia_tb_extra`` fail on it. The first failure
