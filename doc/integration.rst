@@ -108,21 +108,20 @@ the tree's own delay, as in the Liberty models, which are written without a driv
 ======= ========= ============= ============= ============= =============
 Clock   Design    SS, driver    SS, pin       FF, driver    FF, pin
 ======= ========= ============= ============= ============= =============
-clk     hia       194.9 ps      184.4 ps      125.7 ps      120.8 ps
-clk     hia_eco   201.0 ps      190.3 ps      129.4 ps      124.4 ps
-clk     hia_fast  209.8 ps      201.1 ps      136.3 ps      132.1 ps
-clk     hia16     210.6 ps      201.9 ps      136.9 ps      132.8 ps
-pclk    hia       50.6 ps       37.8 ps       31.2 ps       25.4 ps
-pclk    hia_eco   51.5 ps       38.3 ps       31.6 ps       25.7 ps
-pclk    hia_fast  49.3 ps       38.2 ps       30.6 ps       25.6 ps
-pclk    hia16     52.9 ps       42.9 ps       33.3 ps       28.6 ps
+clk     hia       195.2 ps      183.6 ps      127.0 ps      121.7 ps
+clk     hia_eco   201.3 ps      189.5 ps      130.7 ps      125.3 ps
+clk     hia_fast  216.9 ps      208.1 ps      140.2 ps      136.0 ps
+clk     hia16     221.3 ps      204.5 ps      140.3 ps      133.0 ps
+pclk    hia       50.8 ps       37.4 ps       30.9 ps       24.9 ps
+pclk    hia_eco   51.8 ps       37.9 ps       31.4 ps       25.2 ps
+pclk    hia_fast  51.0 ps       37.8 ps       31.1 ps       25.2 ps
+pclk    hia16     49.4 ps       37.4 ps       30.2 ps       24.8 ps
 ======= ========= ============= ============= ============= =============
 
-The figures are those of ``hia_clock.txt``, over 18,878 clk and 97 pclk registers (21,938 clk registers in
-``hia16``), from ``make handoff-hia`` on the layout of run 11, ``make handoff-hia_eco`` on the ECO of run 20,
-``make handoff-hia_fast`` on the speed grade of run 26 and ``make handoff-hia16`` on the derivative of run 35. The
-ECO's clock arrives about 6 ps later at SS and 4 ps later at FF, from the kit update's wire capacitance on an
-unchanged tree.
+The figures are those of ``hia_clock.txt``, over 19,511 clk and 97 pclk registers (22,707 clk registers in
+``hia16``), from ``make handoff``, ``make handoff-hia_fast`` and ``make handoff-hia16`` on the layouts of run 38.
+The ECO's clock arrives about 6 ps later at SS and 4 ps later at FF, from the kit update's wire capacitance on
+an unchanged tree.
 
 Hold at the memories
 ~~~~~~~~~~~~~~~~~~~~

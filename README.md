@@ -8,56 +8,63 @@ the switch on two 128-bit streams with credits, writes each descriptor back and 
 
 | Level | Rings each way | Period | Kit | Outline |
 | --- | --- | --- | --- | --- |
-| `hia`, the frozen design | 12 | 943 ps (1.06 GHz) | as installed | 223.02 x 111.51 um |
+| `hia`, the base design | 12 | 943 ps (1.06 GHz) | as installed | 223.02 x 111.51 um |
 | `hia_eco`, `hia`'s layout closed again by ECO | 12 | 943 ps | late kit update | `hia`'s |
 | `hia_fast`, the speed grade | 12 | 833 ps (1.2 GHz) | kit update | `hia`'s, with its pins |
 | `hia16`, the derivative | 16 | 943 ps | kit update | 238.68 x 119.34 um, `hia`'s pin order |
 
 ![Routed layout of the speed grade](doc/layout_hia_fast.png)
 
-The picture is the routed speed grade, made by `make hia_fast-picture-level` from the layout of run 25 in
-`runs/runs.rst`, which every recorded run since has rebuilt byte for byte. `doc/layout_hia16.png` shows the
-derivative (run 31, rebuilt byte for byte in runs 32 and 35).
+The picture is the routed speed grade of run 38 in `runs/runs.rst`, made by `make hia_fast-picture-level`.
+`doc/layout_hia16.png` shows the derivative of the same run.
 
-Status: release 1.3 at `08c751c`, with all four levels signed off. `hia`, `hia_eco`, `hia_fast` and `hia16`
-each gave SIGNOFF PASS, with the lock check passing, in run 35, the recorded `make signoff` of `68ecb8c`, and
-in run 36, the release run at `08c751c`, which holds run 35's figures. The figures below are run 35's. The
-earlier releases are 1.2 (`54e2c3c`), 1.1 (`525bc97`) and 1.0 (`da5e210`). No item is pending in
-`signoff/pending`.
+Status: not signed off. Run 38, the recorded `make signoff` of `@@COMMIT@@` beside the lock, gave SIGNOFF OPEN at
+`hia`, `hia_eco`, `hia_fast` and `hia16`, with the lock check passing: every check that failed stands in
+`signoff/pending`. The open items are the requirement's 17 cycles per packet for 256-byte frames in both
+directions, which the AXI port cannot meet (every level), `hia16`'s power goal of 94 mW, three runs of the locked
+testbench that state the credit and frame rules before the present RTL, with the coverage and mutant checks that
+need them, and the starting utilization, which the credit records raised above 54% in the outline fixed at
+freeze. The figures below are run 38's. The last signed-off release is 1.3 (`08c751c`, runs 35 and 36), before
+the RTL change; the earlier ones are 1.2 (`54e2c3c`), 1.1 (`525bc97`) and 1.0 (`da5e210`).
 
-The change lists of every release are in the release notes, `doc/release_notes.rst`.
+The change lists of every release, and of the changes since 1.3, are in the release notes,
+`doc/release_notes.rst`.
 
 ## Targets and results
 
-Every figure comes from run 35, the recorded `make signoff` of all four levels from a clean checkout of
-`68ecb8c` beside the lock, with the project's checks of the same build, unless a row names another run. Timing
+Every figure comes from run 38, the recorded `make signoff` of all four levels from a clean checkout of
+`@@COMMIT@@` beside the lock, with the project's checks of the same build, unless a row names another run. Timing
 is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% derates, the clock uncertainty and extracted
 parasitics. `hia_eco`, `hia_fast` and `hia16` are extracted with the kit update's rules. `hia_fast`'s port
 budgets are 415 ps (AXI, interrupts) and 336 ps (switch streams), at 833 ps.
 
-| Target | Limit | `hia` (frozen, 943 ps) | `hia_eco` (ECO, updated kit, 943 ps) | `hia_fast` (speed grade, updated kit, 833 ps) | `hia16` (16 rings, updated kit, 943 ps) | Source |
+| Target | Limit | `hia` (943 ps) | `hia_eco` (ECO, updated kit, 943 ps) | `hia_fast` (speed grade, updated kit, 833 ps) | `hia16` (16 rings, updated kit, 943 ps) | Source |
 | --- | --- | --- | --- | --- | --- | --- |
-| Setup, core clock, both modes | slack at least 0 | +65.6 ps | +56.4 ps | +69.0 ps | +69.6 ps | sign-off `slack` |
-| Hold, both modes | slack at least 0 | +7.5 ps | +8.5 ps | +10.4 ps | +9.0 ps | sign-off `slack` |
-| Hold at every memory input, FF, both modes | at least 20 ps on the updated kit | +7.5 ps, 90 of 744 inputs under 20 ps (not a target) | +26.9 ps, none under 20 ps | +36.0 ps, none under 20 ps | +32.3 ps, none under 20 ps | `make check-eco-memory-hold`, `hia_fast-check-memory-hold`, `hia16-check-memory-hold` |
-| Clock insertion delay, clk | at most 350 ps | 223.7 ps SS, 147.7 ps FF | 230.1 ps SS, 152.0 ps FF | 235.8 ps SS, 158.7 ps FF | 245.6 ps SS, 160.2 ps FF | `make check-clock`, `check-clock-eco`, `hia_fast-check-clock`, `hia16-check-clock` |
-| Clock skew, clk | at most 80 ps | 31.3 ps SS, 23.0 ps FF | 32.5 ps SS, 23.7 ps FF | 27.9 ps SS, 23.8 ps FF | 38.5 ps SS, 26.5 ps FF | the same |
-| Banned masters of the kit update | none on the updated kit | 11,456 `INVx1` (run 13) | 0 | 0 | 0 | `make check-eco-banned`, `hia_fast-check-banned`, `hia16-check-banned` |
-| Legal cells unmoved by the ECO | at least 90% of logic cells and of all instances, every tap | \- | 99.2% of 56,777 logic cells; 95.4% of 390,241 with fill and taps; 4,191 of 4,191 taps | \- | \- | `make check-eco-unmoved` |
+| Setup, core clock, both modes | slack at least 0 | +82.4 ps | @@ECO_SETUP@@ | @@FAST_SETUP@@ | @@H16_SETUP@@ | sign-off `slack` |
+| Hold, both modes | slack at least 0 | +0.3 ps | @@ECO_HOLD@@ | @@FAST_HOLD@@ | @@H16_HOLD@@ | sign-off `slack` |
+| Hold at every memory input, FF, both modes | at least 20 ps on the updated kit | +0.3 ps, 90 of 744 inputs under 20 ps (not a target) | +27.6 ps, none under 20 ps | @@FAST_MEMHOLD@@ | @@H16_MEMHOLD@@ | `make check-eco-memory-hold`, `hia_fast-check-memory-hold`, `hia16-check-memory-hold` |
+| Clock insertion delay, clk | at most 350 ps | 222.8 ps SS, 147.9 ps FF | 228.9 ps SS, 152.6 ps FF | @@FAST_INS@@ | @@H16_INS@@ | `make check-clock`, `check-clock-eco`, `hia_fast-check-clock`, `hia16-check-clock` |
+| Clock skew, clk | at most 80 ps | 27.0 ps SS, 20.8 ps FF | 27.4 ps SS, 21.8 ps FF | @@FAST_SKEW@@ | @@H16_SKEW@@ | the same |
+| Banned masters of the kit update | none on the updated kit | 11,456 `INVx1` (run 13, before the RTL change) | 0 | @@FAST_BANNED@@ | @@H16_BANNED@@ | `make check-eco-banned`, `hia_fast-check-banned`, `hia16-check-banned` |
+| Legal cells unmoved by the ECO | at least 90% of logic cells and of all instances, every tap | \- | 99.1% of 58,935 logic cells; 94.8% of 375,891 with fill and taps; 4,191 of 4,191 taps | \- | \- | `make check-eco-unmoved` |
 | Macros at frozen places | all 9 | \- | 9 of 9 | 9 of 9 at `hia`'s places and orientations (the DEFs compared by hand, run 26) | \- (own outline, `hia`'s arrangement) | `make check-eco-macros`, sign-off `frozen` |
 | The specification's outline | die of 24,860 to 24,870 um2 (`hia16`: 28,480 to 28,490 um2), 2:1 | 223.02 x 111.51 um (24,869 um2) | the same | the same | 238.68 x 119.34 um (28,484.1 um2) | sign-off `goals` |
-| Pins and pin order | `hia_fast` equal to `hia`, `hia16` in `hia`'s order | \- | equal (one committed abstract) | 895 pins, 934 shapes, order equal | `hia`'s order, edges and layers, 893 signal pins | `make check-pins-hia_fast`, `check-pins-hia16`, sign-off `rebuilt` |
-| Transmit throughput, 1 to 4 KB frames | at most 17 cycles per packet | 16.27 | 16.27 | 16.36 | 16.35 | bench `workload`, sign-off `goals` |
-| Receive throughput, 1 to 4 KB frames | at most 17 cycles per packet | 16.32 | 16.32 | 16.27 | 16.21 | bench `workload`, sign-off `goals` |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` |
-| Coverage of the RTL | 90% of lines and branches | 98.1%, 97.6% | 98.1%, 97.6% | 97.9%, 97.4% (bench at 833 ps) | 98.2%, 97.7% | sign-off `coverage` |
-| Planned size | 57,882 cells at 12 rings, 64,301 at 16 (specification, section Size) | 57,882 cells, 18,975 flip-flops | 69,479 placed cells, 59,582 without buffers and ties | 55,596 cells, 18,975 flip-flops | 64,301 cells, 22,035 flip-flops | `make check-eco-unmoved`, sign-off `size` |
-| SLVT share | at most 32% of cells | 2.8% | 2.7% | 3.1% | 3.2% | `make slvt-final`, `slvt-eco`, `hia_fast-slvt-final`, `hia16-slvt-final` |
-| Router violations | none | 0 | 0 | 0 | 0 | sign-off `routing` |
-| Static IR drop | 3% per rail | 1.79% (12.5 mV) VDD, 1.11% (7.7 mV) VSS | 1.79% (12.5 mV) VDD, 1.11% (7.8 mV) VSS | 1.94% (13.6 mV) VDD, 1.20% (8.4 mV) VSS | 1.28% (8.9 mV) VDD, 1.24% (8.7 mV) VSS | sign-off `ir` |
-| Power on the workload | no limit | 108.1 mW at TT, 943 ps | 109.0 mW, 943 ps | 120.1 mW at TT, 1.2 GHz | 110.9 mW at TT, 943 ps | sign-off `power` |
-| DRC | no class beyond a stock block's | 0 markers judged | 0 markers judged | 0 markers judged | 0 markers judged | sign-off `drc` |
-| Slew, capacitance, fanout | Liberty and SDC limits | none over | none over | none over | none over | sign-off `electrical` |
+| Starting utilization | 54% +-2 of the core, at global placement | 57.3%, missed | as `hia`'s | 57.7%, missed | 57.5%, missed | `make check-floorplan`, `hia_fast-check-floorplan`, `hia16-check-floorplan` |
+| Pins and pin order | `hia_fast` equal to `hia`, `hia16` in `hia`'s order | \- | equal (one committed abstract) | 895 pins, 934 shapes, order equal | @@H16_PINS@@ | `make check-pins-hia_fast`, `check-pins-hia16`, sign-off `rebuilt` |
+| Transmit throughput, 1 to 4 KB frames | at most 17 cycles per packet | 16.27 | @@ECO_TX@@ | @@FAST_TX@@ | @@H16_TX@@ | bench `workload`, sign-off `goals` |
+| Receive throughput, 1 to 4 KB frames | at most 17 cycles per packet | 16.32 | @@ECO_RX@@ | @@FAST_RX@@ | @@H16_RX@@ | bench `workload`, sign-off `goals` |
+| Throughput, 256-byte frames in both directions | at most 17 cycles per packet (requirement) | 18.02, missed | @@ECO_SF@@, missed | @@FAST_SF@@, missed | @@H16_SF@@, missed | bench `short_frames`, sign-off `goals` |
+| The same, against the documents' figure | at most 18.1 over 400 packets | 18.02 | @@ECO_SF@@ | @@FAST_SF@@ | @@H16_SF@@ | bench `short_frames` |
+| One direction alone, 256-byte frames, responses after 96 cycles | at most 17 cycles per packet | 17.00 transmit, 17.00 receive | the same | the same | the same | second bench `slow_reads`, `slow_writes` |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | not judged: three locked runs fail | the same | the same | the same | sign-off `mutants` (pending) |
+| Coverage of the RTL | 90% of lines and branches | not judged: three locked runs fail | the same | the same | the same | sign-off `coverage` (pending) |
+| Planned size | 57,882 cells at 12 rings, 64,301 at 16 (specification, section Size, at freeze) | 61,056 cells, 19,608 flip-flops | @@ECO_SIZE@@ | @@FAST_SIZE@@ | @@H16_SIZE@@ | sign-off `size` |
+| SLVT share | at most 32% of cells | 3.0% | 3.0% | @@FAST_SLVT@@ | @@H16_SLVT@@ | `make slvt-final`, `slvt-eco`, `hia_fast-slvt-final`, `hia16-slvt-final` |
+| Router violations | none | 0 | @@ECO_ROUTER@@ | @@FAST_ROUTER@@ | @@H16_ROUTER@@ | sign-off `routing` |
+| Static IR drop | 3% per rail | 1.79% (12.5 mV) VDD, 1.11% (7.7 mV) VSS | @@ECO_IR@@ | @@FAST_IR@@ | @@H16_IR@@ | sign-off `ir` |
+| Power on the workload | no limit (`hia16`: at most 94 mW) | 108.7 mW at TT, 943 ps | @@ECO_POWER@@ | @@FAST_POWER@@ | @@H16_POWER@@ | sign-off `power`, `goals` |
+| DRC | no class beyond a stock block's | 0 markers judged | @@ECO_DRC@@ | @@FAST_DRC@@ | @@H16_DRC@@ | sign-off `drc` |
+| Slew, capacitance, fanout | Liberty and SDC limits | none over | @@ECO_ELEC@@ | @@FAST_ELEC@@ | @@H16_ELEC@@ | sign-off `electrical` |
 
 Power and IR drop are estimates, because the memories have typical-only Liberty views and count 3 mW each.
 
@@ -65,9 +72,11 @@ Power and IR drop are estimates, because the memories have typical-only Liberty 
 
 Closed:
 
-- The RTL of all five units and the nine memories behind wrappers, frozen at `cddda3e` with 12 rings, and the
-  derivative's copy with 16 rings made by the build.
-- The self-checking testbench (twelve runs) and its reference model, with coverage and mutants in CI.
+- The RTL of all five units and the nine memories behind wrappers, frozen at `cddda3e` with 12 rings and changed
+  after release 1.3 for the credit records, the closing packet of a frame cut short and the receive writeback
+  queue, and the derivative's copy with 16 rings made by the build.
+- The self-checking testbench (twelve runs) with its reference model, and a second testbench (seven runs) on the
+  credit and frame rules and the rates with slow responses and 256-byte frames.
 - Synthesis, the constraints of the `func` and `shift` modes, equivalence, and the layout flow to GDS for every
   level, the kit update and the ECO by script, each with the project's own checks.
 - The hand-off views of all four designs, with their abstracts and pin orders committed under `handoff/`.
@@ -76,20 +85,33 @@ Closed:
 
 Open:
 
-- Hold slack at FF is under 10 ps on `hia` (+7.5 ps), `hia_eco` (+8.5 ps) and `hia16` (+9.0 ps), on register
-  paths where the flow's 12 ps repair margin is what routing leaves. Flat timing at a chip top can read a few ps
-  worse than the block alone, so integration should keep that in view. On `hia` the worst path ends at a memory
-  input, whose hold time is a typical value, and 90 of its 744 timed memory inputs have less than 20 ps.
-- Mutants 15 and 107 survive the bench (16 and 107 in `hia16`'s draw, where 16 is `hia`'s 15 on receive ring 2).
-  Mutant 15 changes only a clock-gate enable of a stopped ring's buffer state (an extra clock edge, dynamic power
-  only) and mutant 107 only memory writes during a reset that are written again before use. No port shows
-  either, and the sign-off bars a bench from reaching inside the design. The verification document gives the
-  argument, and the mutants bar passes with 29 of 30 and 19 of 20.
+- 256-byte frames in both directions run at 18 cycles per packet (18.02 on `hia` over the bench's window),
+  against the requirement's 17, because each frame pair needs 18 beats on each AXI channel, which carries one
+  beat a cycle. The goal stands in `signoff/pending` at every level. One direction alone keeps 17, and the
+  documents' figure of 18.1 over a window of 400 packets is met.
+- `hia16`'s power on the workload is @@H16_POWER_OPEN@@ against the locked goal of 94 mW. The power recovery is
+  deferred.
+- Three runs of the locked testbench, `registers`, `errors` and `disable`, state the credit and frame rules
+  before the present RTL: their switch forgets the receive credit of an idle ring's HopID and waits for a new
+  one at the next enable, and their model expects no closing packet. They fail at every level, on the RTL and on
+  both netlists, and with them the coverage and mutant checks, which need every run to pass, have no verdict.
+  The second testbench passes its seven runs at every level, inside the sign-off's coverage check and by
+  itself. The locked testbench needs a switch that keeps its credits before these checks can pass again.
+- The starting utilization is 57.3% on `hia`, 57.7% on `hia_fast` and 57.5% on `hia16`, against 54 +-2: the
+  credit records added about 3,200 cells after the outline was fixed. The layouts close at it.
+- Hold slack at FF is under 10 ps on every level (`hia` +0.3 ps at a memory input, whose hold time is a typical
+  value, @@HOLD_LIST@@), where the flow's 12 ps repair margin is what routing leaves. Flat timing at a chip top
+  can read a few ps worse than the block alone, so integration should keep that in view. On `hia`, 90 of its
+  744 timed memory inputs have less than 20 ps. The updated kit's levels hold every memory input to 20 ps.
+- The credit records keep the credits of as many HopIDs as a direction has rings. With more HopIDs in use, an
+  enable forgets the credits of a HopID that no enabled or busy ring uses, and a later enable with a forgotten
+  receive HopID grants a second credit. A HopID moved to a ring while the ring that held it is still busy, and
+  the meeting of a returned credit and a take at a count of 255, are not tested at the ports.
 - The drc check samples 56 of the die's 276 windows (58 of 288 on `hia16`). Windows outside the draws have not
   been checked.
 - The memories' views are typical only, so power, IR drop and memory paths are estimates.
 - Eight families of banned AND-OR and OR-AND cells have no legal twin in the kit, and the ECO stops on one of
-  them. The frozen netlist holds none, so that path has not run.
+  them. The netlist holds none, so that path has not run.
 - The sign-off's `equiv` and `rtl` checks compare only with `scan_en` and `test_mode` at 0. Shift mode is
   covered by the project's scan shift simulation through all 17 chains.
 - The period of each level stands in three files (the level's settings, its sign-off configuration and the
@@ -105,6 +127,7 @@ and the `signoff` command, which is the project's sign-off. rumur is needed only
 | --- | --- |
 | `make ci` | The test command: the checks of every landing, as CI runs them, in three lanes side by side, the derivative's after the function checks (19 minutes for `.ci/run` on a clean clone of `dd5e9f4` with an empty HOME, 22 of 22 steps passed) |
 | `make bench` | Builds the testbench in Verilator and runs all twelve runs |
+| `make bench-extra` | Builds the second testbench and runs its seven runs (`make hia16-bench-extra` at sixteen rings) |
 | `make synth` | Synthesis to `build/synth/hia.v`, with cell counts by unit |
 | `make gds` | Every layout stage from the floorplan to `build/pnr/final.gds` |
 | `make check-floorplan check-clock scan-sim four-state` | The project's own layout, clock and simulation checks |
