@@ -54,7 +54,7 @@ those of the kit-update ECO to ``build/handoff/hia_eco/``, ``make handoff-hia_fa
 to ``build/handoff/hia_fast/`` and ``make handoff-hia16`` those of the sixteen-ring derivative to
 ``build/handoff/hia16/``, under the same file names. ``make handoff`` builds the first two, and stops with a
 message when the ECO layout has not been built. SS is 0.63 V at 100 C, FF 0.77 V at 0 C.
-The figures in this section come from ``make handoff-hia`` on the frozen layout of run 11 where they name no
+The figures in this section come from ``make handoff-hia`` on the frozen layout of run 38 where they name no
 other source.
 
 Each level's views are its own. The committed abstract and pin order are those that the level's build must
@@ -64,7 +64,7 @@ with its banned masters, layer RC and extraction rules.
 ========== ============= =============== ========================== ==============================================
 Level      Design        Kit             Views                      Committed abstract and pin order
 ========== ============= =============== ========================== ==============================================
-hia        hia (frozen)  as installed    ``build/handoff/hia``      ``handoff/hia.lef``, ``handoff/hia.pins``
+hia        hia           as installed    ``build/handoff/hia``      ``handoff/hia.lef``, ``handoff/hia.pins``
 hia        hia_eco (ECO) kit update      ``build/handoff/hia_eco``  ``handoff/hia.lef``, ``handoff/hia.pins``
 hia_fast   hia_fast      kit update      ``build/handoff/hia_fast`` ``handoff/hia_fast.lef``, ``handoff/hia_fast.pins``
 hia16      hia16         kit update      ``build/handoff/hia16``    ``handoff/hia16.lef``, ``handoff/hia16.pins``
@@ -127,21 +127,22 @@ Hold at the memories
 ~~~~~~~~~~~~~~~~~~~~
 
 The memories have a typical view only, so their hold times at FF are typical values. The ECO gives every memory
-input at least 20 ps of hold slack at FF in both modes. The frozen design keeps its signed-off layout. The table
+input at least 20 ps of hold slack at FF in both modes, and ``hia`` on the installed kit has no such target. The table
 gives ``make check-eco-memory-hold`` on the ECO and its bad case on the frozen layout, each at FF with only that
 corner loaded. Of the 1,256 memory inputs, 744 are timed and 512 write-mask inputs are tied to a constant.
 
 ========= ===================== =============== ==================================================
 Design    Worst hold, FF        Under 20 ps     Worst input
 ========= ===================== =============== ==================================================
-hia       +7.5 ps, both modes   90 of 744       ``waddr_in[4]`` of ``u_rx_path/u_stage_b0_lo``
-hia_eco   +26.9 ps, both modes  0 of 744        ``waddr_in[5]`` of ``u_rx_path/u_stage_b0_lo``
-hia_fast  +36.0 ps, both modes  0 of 744        ``wdata_in[14]`` of ``u_rx_path/u_stage_b1_hi``
+hia       +0.3 ps, both modes   90 of 744       ``wdata_in[3]`` of ``u_rx_path/u_stage_b0_lo``
+hia_eco   +27.6 ps, both modes  0 of 744        ``raddr_in[0]`` of ``u_tx_seg/u_buf_hi``
+hia_fast  +37.1 ps, both modes  0 of 744        ``wdata_in[27]`` of ``u_rx_path/u_stage_b1_lo``
+hia16     +32.1 ps, both modes  0 of 744        ``wdata_in[29]`` of ``u_rx_path/u_stage_b1_hi``
 ========= ===================== =============== ==================================================
 
-The figures are those of run 19 in the runs table, and for ``hia_fast`` of ``make hia_fast-check-memory-hold``
-on the layout of run 26. Integration should keep the memories' hold margin of ``hia``
-in view where it uses the frozen design.
+The figures are those of run 38 in the runs table, with ``make hia_fast-check-memory-hold`` and
+``make hia16-check-memory-hold`` for the two levels of the updated kit. Integration should keep the memories'
+hold margin of ``hia`` in view where it uses that level.
 
 Budgets, resets and test ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -212,7 +213,7 @@ power on the same workload is higher, because every clocked node switches 13% mo
 Derivative views
 ~~~~~~~~~~~~~~~~
 
-``hia16`` is the frozen RTL at 16 rings, laid out at 943 ps on the updated kit (specification, section
+``hia16`` is the RTL at 16 rings, laid out at 943 ps on the updated kit (specification, section
 Sixteen-ring derivative hia16). It is a different block for a different slot, with an outline of its own,
 238.68 x 119.34 um. Its abstract and pin order are committed as ``handoff/hia16.lef`` and
 ``handoff/hia16.pins``, written by ``make handoff-hia16`` and proved rebuilt by the sign-off. The pins keep the
