@@ -18,7 +18,7 @@ the switch on two 128-bit streams with credits, writes each descriptor back and 
 The picture is the routed speed grade of run 38 in `runs/runs.rst`, made by `make hia_fast-picture-level`.
 `doc/layout_hia16.png` shows the derivative of the same run.
 
-Status: not signed off. Run 38, the recorded `make signoff` of `@@COMMIT@@` beside the lock, gave SIGNOFF OPEN at
+Status: not signed off. Run 38, the recorded `make signoff` of `63576de` beside the lock, gave SIGNOFF OPEN at
 `hia`, `hia_eco`, `hia_fast` and `hia16`, with the lock check passing: every check that failed stands in
 `signoff/pending`. The open items are the requirement's 17 cycles per packet for 256-byte frames in both
 directions, which the AXI port cannot meet (every level), `hia16`'s power goal of 94 mW, three runs of the locked
@@ -33,38 +33,38 @@ The change lists of every release, and of the changes since 1.3, are in the rele
 ## Targets and results
 
 Every figure comes from run 38, the recorded `make signoff` of all four levels from a clean checkout of
-`@@COMMIT@@` beside the lock, with the project's checks of the same build, unless a row names another run. Timing
+`63576de` beside the lock, with the project's checks of the same build, unless a row names another run. Timing
 is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% derates, the clock uncertainty and extracted
 parasitics. `hia_eco`, `hia_fast` and `hia16` are extracted with the kit update's rules. `hia_fast`'s port
 budgets are 415 ps (AXI, interrupts) and 336 ps (switch streams), at 833 ps.
 
 | Target | Limit | `hia` (943 ps) | `hia_eco` (ECO, updated kit, 943 ps) | `hia_fast` (speed grade, updated kit, 833 ps) | `hia16` (16 rings, updated kit, 943 ps) | Source |
 | --- | --- | --- | --- | --- | --- | --- |
-| Setup, core clock, both modes | slack at least 0 | +82.4 ps | @@ECO_SETUP@@ | @@FAST_SETUP@@ | @@H16_SETUP@@ | sign-off `slack` |
-| Hold, both modes | slack at least 0 | +0.3 ps | @@ECO_HOLD@@ | @@FAST_HOLD@@ | @@H16_HOLD@@ | sign-off `slack` |
-| Hold at every memory input, FF, both modes | at least 20 ps on the updated kit | +0.3 ps, 90 of 744 inputs under 20 ps (not a target) | +27.6 ps, none under 20 ps | @@FAST_MEMHOLD@@ | @@H16_MEMHOLD@@ | `make check-eco-memory-hold`, `hia_fast-check-memory-hold`, `hia16-check-memory-hold` |
-| Clock insertion delay, clk | at most 350 ps | 222.8 ps SS, 147.9 ps FF | 228.9 ps SS, 152.6 ps FF | @@FAST_INS@@ | @@H16_INS@@ | `make check-clock`, `check-clock-eco`, `hia_fast-check-clock`, `hia16-check-clock` |
-| Clock skew, clk | at most 80 ps | 27.0 ps SS, 20.8 ps FF | 27.4 ps SS, 21.8 ps FF | @@FAST_SKEW@@ | @@H16_SKEW@@ | the same |
-| Banned masters of the kit update | none on the updated kit | 11,456 `INVx1` (run 13, before the RTL change) | 0 | @@FAST_BANNED@@ | @@H16_BANNED@@ | `make check-eco-banned`, `hia_fast-check-banned`, `hia16-check-banned` |
+| Setup, core clock, both modes | slack at least 0 | +82.4 ps | +69.8 ps | @@FAST_SETUP@@ | @@H16_SETUP@@ | sign-off `slack` |
+| Hold, both modes | slack at least 0 | +0.3 ps | +10.2 ps | @@FAST_HOLD@@ | @@H16_HOLD@@ | sign-off `slack` |
+| Hold at every memory input, FF, both modes | at least 20 ps on the updated kit | +0.3 ps, 90 of 744 inputs under 20 ps (not a target) | +27.6 ps, none under 20 ps | +37.1 ps, none under 20 ps | +32.1 ps, none under 20 ps | `make check-eco-memory-hold`, `hia_fast-check-memory-hold`, `hia16-check-memory-hold` |
+| Clock insertion delay, clk | at most 350 ps | 222.8 ps SS, 147.9 ps FF | 228.9 ps SS, 152.6 ps FF | 261.9 ps SS, 169.0 ps FF | 278.7 ps SS, 174.6 ps FF | `make check-clock`, `check-clock-eco`, `hia_fast-check-clock`, `hia16-check-clock` |
+| Clock skew, clk | at most 80 ps | 27.0 ps SS, 20.8 ps FF | 27.4 ps SS, 21.8 ps FF | 47.8 ps SS, 30.0 ps FF | 61.6 ps SS, 34.9 ps FF | the same |
+| Banned masters of the kit update | none on the updated kit | 12,412 `INVx1`, the ECO's starting netlist (not a target) | 0 | 0 | 0 | `make check-eco-banned`, `hia_fast-check-banned`, `hia16-check-banned` |
 | Legal cells unmoved by the ECO | at least 90% of logic cells and of all instances, every tap | \- | 99.1% of 58,935 logic cells; 94.8% of 375,891 with fill and taps; 4,191 of 4,191 taps | \- | \- | `make check-eco-unmoved` |
 | Macros at frozen places | all 9 | \- | 9 of 9 | 9 of 9 at `hia`'s places and orientations (the DEFs compared by hand, run 26) | \- (own outline, `hia`'s arrangement) | `make check-eco-macros`, sign-off `frozen` |
 | The specification's outline | die of 24,860 to 24,870 um2 (`hia16`: 28,480 to 28,490 um2), 2:1 | 223.02 x 111.51 um (24,869 um2) | the same | the same | 238.68 x 119.34 um (28,484.1 um2) | sign-off `goals` |
 | Starting utilization | 54% +-2 of the core, at global placement | 57.3%, missed | as `hia`'s | 57.7%, missed | 57.5%, missed | `make check-floorplan`, `hia_fast-check-floorplan`, `hia16-check-floorplan` |
-| Pins and pin order | `hia_fast` equal to `hia`, `hia16` in `hia`'s order | \- | equal (one committed abstract) | 895 pins, 934 shapes, order equal | @@H16_PINS@@ | `make check-pins-hia_fast`, `check-pins-hia16`, sign-off `rebuilt` |
-| Transmit throughput, 1 to 4 KB frames | at most 17 cycles per packet | 16.27 | @@ECO_TX@@ | @@FAST_TX@@ | @@H16_TX@@ | bench `workload`, sign-off `goals` |
-| Receive throughput, 1 to 4 KB frames | at most 17 cycles per packet | 16.32 | @@ECO_RX@@ | @@FAST_RX@@ | @@H16_RX@@ | bench `workload`, sign-off `goals` |
-| Throughput, 256-byte frames in both directions | at most 17 cycles per packet (requirement) | 18.02, missed | @@ECO_SF@@, missed | @@FAST_SF@@, missed | @@H16_SF@@, missed | bench `short_frames`, sign-off `goals` |
-| The same, against the documents' figure | at most 18.1 over 400 packets | 18.02 | @@ECO_SF@@ | @@FAST_SF@@ | @@H16_SF@@ | bench `short_frames` |
+| Pins and pin order | `hia_fast` equal to `hia`, `hia16` in `hia`'s order | \- | equal (one committed abstract) | 895 pins, 934 shapes, order equal | `hia`'s order, edges and layers, 893 signal pins | `make check-pins-hia_fast`, `check-pins-hia16`, sign-off `rebuilt` |
+| Transmit throughput, 1 to 4 KB frames | at most 17 cycles per packet | 16.27 | 16.27 | @@FAST_TX@@ | @@H16_TX@@ | bench `workload`, sign-off `goals` |
+| Receive throughput, 1 to 4 KB frames | at most 17 cycles per packet | 16.32 | 16.32 | @@FAST_RX@@ | @@H16_RX@@ | bench `workload`, sign-off `goals` |
+| Throughput, 256-byte frames in both directions | at most 17 cycles per packet (requirement) | 18.02, missed | 18.02, missed | @@FAST_SF@@, missed | @@H16_SF@@, missed | bench `short_frames`, sign-off `goals` |
+| The same, against the documents' figure | at most 18.1 over 400 packets | 18.02 | 18.02 | @@FAST_SF@@ | @@H16_SF@@ | bench `short_frames` |
 | One direction alone, 256-byte frames, responses after 96 cycles | at most 17 cycles per packet | 17.00 transmit, 17.00 receive | the same | the same | the same | second bench `slow_reads`, `slow_writes` |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | not judged: three locked runs fail | the same | the same | the same | sign-off `mutants` (pending) |
 | Coverage of the RTL | 90% of lines and branches | not judged: three locked runs fail | the same | the same | the same | sign-off `coverage` (pending) |
-| Planned size | 57,882 cells at 12 rings, 64,301 at 16 (specification, section Size, at freeze) | 61,056 cells, 19,608 flip-flops | @@ECO_SIZE@@ | @@FAST_SIZE@@ | @@H16_SIZE@@ | sign-off `size` |
-| SLVT share | at most 32% of cells | 3.0% | 3.0% | @@FAST_SLVT@@ | @@H16_SLVT@@ | `make slvt-final`, `slvt-eco`, `hia_fast-slvt-final`, `hia16-slvt-final` |
-| Router violations | none | 0 | @@ECO_ROUTER@@ | @@FAST_ROUTER@@ | @@H16_ROUTER@@ | sign-off `routing` |
-| Static IR drop | 3% per rail | 1.79% (12.5 mV) VDD, 1.11% (7.7 mV) VSS | @@ECO_IR@@ | @@FAST_IR@@ | @@H16_IR@@ | sign-off `ir` |
-| Power on the workload | no limit (`hia16`: at most 94 mW) | 108.7 mW at TT, 943 ps | @@ECO_POWER@@ | @@FAST_POWER@@ | @@H16_POWER@@ | sign-off `power`, `goals` |
-| DRC | no class beyond a stock block's | 0 markers judged | @@ECO_DRC@@ | @@FAST_DRC@@ | @@H16_DRC@@ | sign-off `drc` |
-| Slew, capacitance, fanout | Liberty and SDC limits | none over | @@ECO_ELEC@@ | @@FAST_ELEC@@ | @@H16_ELEC@@ | sign-off `electrical` |
+| Planned size | 57,882 cells at 12 rings, 64,301 at 16 (specification, section Size, at freeze) | 61,056 cells, 19,608 flip-flops | 72,625 placed cells, 58,935 legal logic cells | @@FAST_SIZE@@ | @@H16_SIZE@@ | sign-off `size` |
+| SLVT share | at most 32% of cells | 3.0% | 3.0% | 3.4% | 4.2% | `make slvt-final`, `slvt-eco`, `hia_fast-slvt-final`, `hia16-slvt-final` |
+| Router violations | none | 0 | 0 | @@FAST_ROUTER@@ | @@H16_ROUTER@@ | sign-off `routing` |
+| Static IR drop | 3% per rail | 1.79% (12.5 mV) VDD, 1.11% (7.7 mV) VSS | 1.79% (12.5 mV) VDD, 1.11% (7.7 mV) VSS | @@FAST_IR@@ | @@H16_IR@@ | sign-off `ir` |
+| Power on the workload | no limit (`hia16`: at most 94 mW) | 108.7 mW at TT, 943 ps | 109.6 mW, 943 ps | @@FAST_POWER@@ | @@H16_POWER@@ | sign-off `power`, `goals` |
+| DRC | no class beyond a stock block's | 0 markers judged | 0 markers judged | @@FAST_DRC@@ | @@H16_DRC@@ | sign-off `drc` |
+| Slew, capacitance, fanout | Liberty and SDC limits | none over | none over | @@FAST_ELEC@@ | @@H16_ELEC@@ | sign-off `electrical` |
 
 Power and IR drop are estimates, because the memories have typical-only Liberty views and count 3 mW each.
 
