@@ -19,7 +19,7 @@ Changes after 1.3
 -----------------
 
 These changes are not released. They change the RTL after freeze, so every level has a new layout, and no
-level is signed off (README, section Status).
+level is signed off (the README gives the status).
 
 - The block keeps the switch's credits right over a disable and an enable of a ring and over a HopID moved
   from one ring to another. Transmit credits are counted per HopID in credit records (``hia_ring_mgr_credit``),
@@ -39,7 +39,7 @@ level is signed off (README, section Status).
 - The locked limits add the requirement's goal of 17 cycles per packet for 256-byte frames at every level and
   ``hia16``'s power goal of 94 mW. Both are missed and stand in ``signoff/pending``.
 - CI and ``make signoff`` accept a failing project check only where each failing item stands in
-  ``signoff/pending``. The starting utilization of 57.3% is such an item.
+  ``signoff/pending``. The starting utilization of 57.3% (run 38) is such an item.
 
 Release 1.3
 -----------

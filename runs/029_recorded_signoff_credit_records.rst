@@ -9,7 +9,7 @@ the four whole sign-offs one at a time and the project's checks of each level. I
 
    SIGNOFF OPEN hia (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, goals; not applicable: frozen, antenna, levels, faults, record
    SIGNOFF OPEN hia_eco (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, goals; not applicable: antenna, levels, faults, record
-   @@FAST_LINE@@
+   SIGNOFF OPEN hia_fast (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, goals; not applicable: frozen, antenna, levels, faults, record
    @@H16_LINE@@
    @@SUMMARY@@
 
@@ -21,7 +21,7 @@ check included. The open items are the same at every level:
 - ``coverage`` and ``mutants``: no verdict, since a locked run fails with no mutant on. The coverage check ran
   the second testbench, whose seven runs passed at every level (``short_frames_both`` 18.00 transmit and 17.93
   receive at ``hia``, ``slow_reads`` and both ``slow_writes`` 17.00).
-- ``goals``: ``bench_short_frame_packet_cycles`` is 18.02 at ``hia`` and ``hia_eco``, @@FAST_SF@@ at ``hia_fast``
+- ``goals``: ``bench_short_frame_packet_cycles`` is 18.02 at ``hia`` and ``hia_eco``, 18.00 at ``hia_fast``
   and @@H16_SF@@ at ``hia16``, against the requirement's 17. ``hia16``'s ``power_mw`` is @@H16_POWER@@ against 94.
 
 The project's checks passed at every level, except the starting utilization, which is open on its pending rows
@@ -30,16 +30,16 @@ The project's checks passed at every level, except the starting utilization, whi
 ================================ =========== =========== =========== =========== =================================
 Figure                           hia         hia_eco     hia_fast    hia16       Source
 ================================ =========== =========== =========== =========== =================================
-Setup, both modes, SS            +82.4 ps    +69.8 ps    @@FAST_SETUP@@    @@H16_SETUP@@    sign-off ``slack``
-Hold, both modes, FF             +0.3 ps     +10.2 ps    @@FAST_HOLD@@     @@H16_HOLD@@     sign-off ``slack``
+Setup, both modes, SS            +82.4 ps    +69.8 ps    +39.0 ps    @@H16_SETUP@@    sign-off ``slack``
+Hold, both modes, FF             +0.3 ps     +10.2 ps    +9.7 ps     @@H16_HOLD@@     sign-off ``slack``
 Memory inputs, hold at FF        +0.3 ps     +27.6 ps    +37.1 ps    +32.1 ps    ``check-memory-hold`` targets
 Clock insertion, SS              222.8 ps    228.9 ps    261.9 ps    278.7 ps    ``check-clock`` targets
 Clock skew, SS                   27.0 ps     27.4 ps     47.8 ps     61.6 ps     the same
-Synthesized cells                61,056      \-          @@FAST_SYNTH@@      @@H16_SYNTH@@      sign-off ``size``
-Cell area                        12,258 um2  12,549 um2  @@FAST_AREA@@   @@H16_AREA@@   sign-off ``placement``
-Power on the workload, TT        108.7 mW    109.6 mW    @@FAST_POWER@@    @@H16_POWER@@    sign-off ``power`` (estimate)
-Static IR drop, VDD              1.79%       1.79%       @@FAST_IR@@       @@H16_IR@@       sign-off ``ir`` (estimate)
-Throughput, transmit / receive   16.27/16.32 16.27/16.32 @@FAST_TXRX@@ @@H16_TXRX@@ sign-off ``bench``
+Synthesized cells                61,056      \-          58,032      @@H16_SYNTH@@      sign-off ``size``
+Cell area                        12,258 um2  12,549 um2  12,471 um2   @@H16_AREA@@   sign-off ``placement``
+Power on the workload, TT        108.7 mW    109.6 mW    120.8 mW at TT, 833 ps    @@H16_POWER@@    sign-off ``power`` (estimate)
+Static IR drop, VDD              1.79%       1.79%       1.94% (13.6 mV) VDD, 1.20% (8.4 mV) VSS       @@H16_IR@@       sign-off ``ir`` (estimate)
+Throughput, transmit / receive   16.27/16.32 16.27/16.32 16.36/16.27 @@H16_TXRX@@ sign-off ``bench``
 ================================ =========== =========== =========== =========== =================================
 
 Against release 1.3 (run 35), setup is better on ``hia`` and ``hia_eco`` and worse on ``hia_fast`` (+69.0 ps

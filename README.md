@@ -24,7 +24,7 @@ Status: not signed off. Run 38, the recorded `make signoff` of `63576de` beside 
 directions, which the AXI port cannot meet (every level), `hia16`'s power goal of 94 mW, three runs of the locked
 testbench that state the credit and frame rules before the present RTL, with the coverage and mutant checks that
 need them, and the starting utilization, which the credit records raised above 54% in the outline fixed at
-freeze. The figures below are run 38's. The last signed-off release is 1.3 (`08c751c`, runs 35 and 36), before
+freeze. The figures below are run 38's. The commits after `63576de` add the second testbench's own steps to CI and `make signoff`, and documents and records, and change no design file. The last signed-off release is 1.3 (`08c751c`, runs 35 and 36), before
 the RTL change; the earlier ones are 1.2 (`54e2c3c`), 1.1 (`525bc97`) and 1.0 (`da5e210`).
 
 The change lists of every release, and of the changes since 1.3, are in the release notes,
@@ -40,8 +40,8 @@ budgets are 415 ps (AXI, interrupts) and 336 ps (switch streams), at 833 ps.
 
 | Target | Limit | `hia` (943 ps) | `hia_eco` (ECO, updated kit, 943 ps) | `hia_fast` (speed grade, updated kit, 833 ps) | `hia16` (16 rings, updated kit, 943 ps) | Source |
 | --- | --- | --- | --- | --- | --- | --- |
-| Setup, core clock, both modes | slack at least 0 | +82.4 ps | +69.8 ps | @@FAST_SETUP@@ | @@H16_SETUP@@ | sign-off `slack` |
-| Hold, both modes | slack at least 0 | +0.3 ps | +10.2 ps | @@FAST_HOLD@@ | @@H16_HOLD@@ | sign-off `slack` |
+| Setup, core clock, both modes | slack at least 0 | +82.4 ps | +69.8 ps | +39.0 ps | @@H16_SETUP@@ | sign-off `slack` |
+| Hold, both modes | slack at least 0 | +0.3 ps | +10.2 ps | +9.7 ps | @@H16_HOLD@@ | sign-off `slack` |
 | Hold at every memory input, FF, both modes | at least 20 ps on the updated kit | +0.3 ps, 90 of 744 inputs under 20 ps (not a target) | +27.6 ps, none under 20 ps | +37.1 ps, none under 20 ps | +32.1 ps, none under 20 ps | `make check-eco-memory-hold`, `hia_fast-check-memory-hold`, `hia16-check-memory-hold` |
 | Clock insertion delay, clk | at most 350 ps | 222.8 ps SS, 147.9 ps FF | 228.9 ps SS, 152.6 ps FF | 261.9 ps SS, 169.0 ps FF | 278.7 ps SS, 174.6 ps FF | `make check-clock`, `check-clock-eco`, `hia_fast-check-clock`, `hia16-check-clock` |
 | Clock skew, clk | at most 80 ps | 27.0 ps SS, 20.8 ps FF | 27.4 ps SS, 21.8 ps FF | 47.8 ps SS, 30.0 ps FF | 61.6 ps SS, 34.9 ps FF | the same |
@@ -51,20 +51,20 @@ budgets are 415 ps (AXI, interrupts) and 336 ps (switch streams), at 833 ps.
 | The specification's outline | die of 24,860 to 24,870 um2 (`hia16`: 28,480 to 28,490 um2), 2:1 | 223.02 x 111.51 um (24,869 um2) | the same | the same | 238.68 x 119.34 um (28,484.1 um2) | sign-off `goals` |
 | Starting utilization | 54% +-2 of the core, at global placement | 57.3%, missed | as `hia`'s | 57.7%, missed | 57.5%, missed | `make check-floorplan`, `hia_fast-check-floorplan`, `hia16-check-floorplan` |
 | Pins and pin order | `hia_fast` equal to `hia`, `hia16` in `hia`'s order | \- | equal (one committed abstract) | 895 pins, 934 shapes, order equal | `hia`'s order, edges and layers, 893 signal pins | `make check-pins-hia_fast`, `check-pins-hia16`, sign-off `rebuilt` |
-| Transmit throughput, 1 to 4 KB frames | at most 17 cycles per packet | 16.27 | 16.27 | @@FAST_TX@@ | @@H16_TX@@ | bench `workload`, sign-off `goals` |
-| Receive throughput, 1 to 4 KB frames | at most 17 cycles per packet | 16.32 | 16.32 | @@FAST_RX@@ | @@H16_RX@@ | bench `workload`, sign-off `goals` |
-| Throughput, 256-byte frames in both directions | at most 17 cycles per packet (requirement) | 18.02, missed | 18.02, missed | @@FAST_SF@@, missed | @@H16_SF@@, missed | bench `short_frames`, sign-off `goals` |
-| The same, against the documents' figure | at most 18.1 over 400 packets | 18.02 | 18.02 | @@FAST_SF@@ | @@H16_SF@@ | bench `short_frames` |
+| Transmit throughput, 1 to 4 KB frames | at most 17 cycles per packet | 16.27 | 16.27 | 16.36 | @@H16_TX@@ | bench `workload`, sign-off `goals` |
+| Receive throughput, 1 to 4 KB frames | at most 17 cycles per packet | 16.32 | 16.32 | 16.27 | @@H16_RX@@ | bench `workload`, sign-off `goals` |
+| Throughput, 256-byte frames in both directions | at most 17 cycles per packet (requirement) | 18.02, missed | 18.02, missed | 18.00, missed | @@H16_SF@@, missed | bench `short_frames`, sign-off `goals` |
+| The same, against the documents' figure | at most 18.1 over 400 packets | 18.02 | 18.02 | 18.00 | @@H16_SF@@ | bench `short_frames` |
 | One direction alone, 256-byte frames, responses after 96 cycles | at most 17 cycles per packet | 17.00 transmit, 17.00 receive | the same | the same | the same | second bench `slow_reads`, `slow_writes` |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | not judged: three locked runs fail | the same | the same | the same | sign-off `mutants` (pending) |
 | Coverage of the RTL | 90% of lines and branches | not judged: three locked runs fail | the same | the same | the same | sign-off `coverage` (pending) |
-| Planned size | 57,882 cells at 12 rings, 64,301 at 16 (specification, section Size, at freeze) | 61,056 cells, 19,608 flip-flops | 72,625 placed cells, 58,935 legal logic cells | @@FAST_SIZE@@ | @@H16_SIZE@@ | sign-off `size` |
+| Planned size | 57,882 cells at 12 rings, 64,301 at 16 (specification, section Size, at freeze) | 61,056 cells, 19,608 flip-flops | 72,625 placed cells, 58,935 legal logic cells | 58,032 cells, 19,608 flip-flops | @@H16_SIZE@@ | sign-off `size` |
 | SLVT share | at most 32% of cells | 3.0% | 3.0% | 3.4% | 4.2% | `make slvt-final`, `slvt-eco`, `hia_fast-slvt-final`, `hia16-slvt-final` |
-| Router violations | none | 0 | 0 | @@FAST_ROUTER@@ | @@H16_ROUTER@@ | sign-off `routing` |
-| Static IR drop | 3% per rail | 1.79% (12.5 mV) VDD, 1.11% (7.7 mV) VSS | 1.79% (12.5 mV) VDD, 1.11% (7.7 mV) VSS | @@FAST_IR@@ | @@H16_IR@@ | sign-off `ir` |
-| Power on the workload | no limit (`hia16`: at most 94 mW) | 108.7 mW at TT, 943 ps | 109.6 mW, 943 ps | @@FAST_POWER@@ | @@H16_POWER@@ | sign-off `power`, `goals` |
-| DRC | no class beyond a stock block's | 0 markers judged | 0 markers judged | @@FAST_DRC@@ | @@H16_DRC@@ | sign-off `drc` |
-| Slew, capacitance, fanout | Liberty and SDC limits | none over | none over | @@FAST_ELEC@@ | @@H16_ELEC@@ | sign-off `electrical` |
+| Router violations | none | 0 | 0 | 0 | @@H16_ROUTER@@ | sign-off `routing` |
+| Static IR drop | 3% per rail | 1.79% (12.5 mV) VDD, 1.11% (7.7 mV) VSS | 1.79% (12.5 mV) VDD, 1.11% (7.7 mV) VSS | 1.94% (13.6 mV) VDD, 1.20% (8.4 mV) VSS | @@H16_IR@@ | sign-off `ir` |
+| Power on the workload | no limit (`hia16`: at most 94 mW) | 108.7 mW at TT, 943 ps | 109.6 mW, 943 ps | 120.8 mW at TT, 833 ps | @@H16_POWER@@ | sign-off `power`, `goals` |
+| DRC | no class beyond a stock block's | 0 markers judged | 0 markers judged | 0 markers judged | @@H16_DRC@@ | sign-off `drc` |
+| Slew, capacitance, fanout | Liberty and SDC limits | none over | none over | none over | @@H16_ELEC@@ | sign-off `electrical` |
 
 Power and IR drop are estimates, because the memories have typical-only Liberty views and count 3 mW each.
 
@@ -125,7 +125,7 @@ and the `signoff` command, which is the project's sign-off. rumur is needed only
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the checks of every landing, as CI runs them, in three lanes side by side, the derivative's after the function checks (19 minutes for `.ci/run` on a clean clone of `dd5e9f4` with an empty HOME, 22 of 22 steps passed) |
+| `make ci` | The test command: the checks of every landing, as CI runs them, in three lanes side by side, the derivative's after the function checks (26 minutes for `.ci/run` on a clean clone of `d6401af` with an empty HOME, beside a running `make signoff`, 25 of 25 steps passed) |
 | `make bench` | Builds the testbench in Verilator and runs all twelve runs |
 | `make bench-extra` | Builds the second testbench and runs its seven runs (`make hia16-bench-extra` at sixteen rings) |
 | `make synth` | Synthesis to `build/synth/hia.v`, with cell counts by unit |
