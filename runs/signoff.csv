@@ -5,73 +5,73 @@ hia,bench_short_frame_rx_packet_cycles,17.87
 hia,bench_short_frame_tx_packet_cycles,18.02
 hia,bench_tx_one_credit_packet_cycles,16.22
 hia,bench_tx_packet_cycles,16.27
-hia,cell_area_um2,11773.1
+hia,cell_area_um2,12258.2
 hia,core_area_um2,24389.6
 hia,die_area_um2,24869
-hia,excepted_endpoints,373
+hia,excepted_endpoints,375
 hia,exceptions,14
-hia,hold_slack_ns,0.00746
+hia,hold_slack_ns,0.000331
 hia,max_delays_ns,15.943
 hia,period_ns,0.943
-hia,power_mw,108.085
-hia,setup_slack_ns,0.065565
-hia,synth_cells,57882
-hia,timed_endpoints,78478
-hia,wire_length_um,450157
+hia,power_mw,108.708
+hia,setup_slack_ns,0.082382
+hia,synth_cells,61056
+hia,timed_endpoints,81067
+hia,wire_length_um,470303
 hia16,bench_rx_packet_cycles,16.21
 hia16,bench_short_frame_packet_cycles,17.95
 hia16,bench_short_frame_rx_packet_cycles,17.73
 hia16,bench_short_frame_tx_packet_cycles,17.95
 hia16,bench_tx_one_credit_packet_cycles,16.33
 hia16,bench_tx_packet_cycles,16.35
-hia16,cell_area_um2,13957.5
+hia16,cell_area_um2,14695.6
 hia16,core_area_um2,27970.9
 hia16,die_area_um2,28484.1
-hia16,excepted_endpoints,375
+hia16,excepted_endpoints,373
 hia16,exceptions,14
-hia16,hold_slack_ns,0.009004
+hia16,hold_slack_ns,0.009893
 hia16,max_delays_ns,15.943
 hia16,period_ns,0.943
-hia16,power_mw,110.937
-hia16,setup_slack_ns,0.069592
-hia16,synth_cells,64301
-hia16,timed_endpoints,90775
-hia16,wire_length_um,530626
+hia16,power_mw,112.096
+hia16,setup_slack_ns,0.101341
+hia16,synth_cells,68351
+hia16,timed_endpoints,93914
+hia16,wire_length_um,559520
 hia_eco,bench_rx_packet_cycles,16.32
 hia_eco,bench_short_frame_packet_cycles,18.02
 hia_eco,bench_short_frame_rx_packet_cycles,17.87
 hia_eco,bench_short_frame_tx_packet_cycles,18.02
 hia_eco,bench_tx_one_credit_packet_cycles,16.22
 hia_eco,bench_tx_packet_cycles,16.27
-hia_eco,cell_area_um2,12045
+hia_eco,cell_area_um2,12549.2
 hia_eco,core_area_um2,24389.6
 hia_eco,die_area_um2,24869
-hia_eco,excepted_endpoints,373
+hia_eco,excepted_endpoints,375
 hia_eco,exceptions,14
-hia_eco,hold_slack_ns,0.008546
+hia_eco,hold_slack_ns,0.010183
 hia_eco,max_delays_ns,15.943
 hia_eco,period_ns,0.943
-hia_eco,power_mw,108.959
-hia_eco,setup_slack_ns,0.056359
-hia_eco,synth_cells,68233
-hia_eco,timed_endpoints,78478
-hia_eco,wire_length_um,456125
+hia_eco,power_mw,109.637
+hia_eco,setup_slack_ns,0.069784
+hia_eco,synth_cells,71347
+hia_eco,timed_endpoints,81067
+hia_eco,wire_length_um,476577
 hia_fast,bench_rx_packet_cycles,16.27
 hia_fast,bench_short_frame_packet_cycles,18
 hia_fast,bench_short_frame_rx_packet_cycles,17.87
 hia_fast,bench_short_frame_tx_packet_cycles,18
 hia_fast,bench_tx_one_credit_packet_cycles,16.24
 hia_fast,bench_tx_packet_cycles,16.36
-hia_fast,cell_area_um2,11986.4
+hia_fast,cell_area_um2,12471.3
 hia_fast,core_area_um2,24389.6
 hia_fast,die_area_um2,24869
 hia_fast,excepted_endpoints,373
 hia_fast,exceptions,14
-hia_fast,hold_slack_ns,0.01041
+hia_fast,hold_slack_ns,0.009663
 hia_fast,max_delays_ns,15.833
 hia_fast,period_ns,0.833
-hia_fast,power_mw,120.149
-hia_fast,setup_slack_ns,0.068989
-hia_fast,synth_cells,55596
-hia_fast,timed_endpoints,78478
-hia_fast,wire_length_um,451662
+hia_fast,power_mw,120.803
+hia_fast,setup_slack_ns,0.038977
+hia_fast,synth_cells,58032
+hia_fast,timed_endpoints,81066
+hia_fast,wire_length_um,473037

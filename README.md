@@ -40,8 +40,8 @@ budgets are 415 ps (AXI, interrupts) and 336 ps (switch streams), at 833 ps.
 
 | Target | Limit | `hia` (943 ps) | `hia_eco` (ECO, updated kit, 943 ps) | `hia_fast` (speed grade, updated kit, 833 ps) | `hia16` (16 rings, updated kit, 943 ps) | Source |
 | --- | --- | --- | --- | --- | --- | --- |
-| Setup, core clock, both modes | slack at least 0 | +82.4 ps | +69.8 ps | +39.0 ps | @@H16_SETUP@@ | sign-off `slack` |
-| Hold, both modes | slack at least 0 | +0.3 ps | +10.2 ps | +9.7 ps | @@H16_HOLD@@ | sign-off `slack` |
+| Setup, core clock, both modes | slack at least 0 | +82.4 ps | +69.8 ps | +39.0 ps | +101.3 ps | sign-off `slack` |
+| Hold, both modes | slack at least 0 | +0.3 ps | +10.2 ps | +9.7 ps | +9.9 ps | sign-off `slack` |
 | Hold at every memory input, FF, both modes | at least 20 ps on the updated kit | +0.3 ps, 90 of 744 inputs under 20 ps (not a target) | +27.6 ps, none under 20 ps | +37.1 ps, none under 20 ps | +32.1 ps, none under 20 ps | `make check-eco-memory-hold`, `hia_fast-check-memory-hold`, `hia16-check-memory-hold` |
 | Clock insertion delay, clk | at most 350 ps | 222.8 ps SS, 147.9 ps FF | 228.9 ps SS, 152.6 ps FF | 261.9 ps SS, 169.0 ps FF | 278.7 ps SS, 174.6 ps FF | `make check-clock`, `check-clock-eco`, `hia_fast-check-clock`, `hia16-check-clock` |
 | Clock skew, clk | at most 80 ps | 27.0 ps SS, 20.8 ps FF | 27.4 ps SS, 21.8 ps FF | 47.8 ps SS, 30.0 ps FF | 61.6 ps SS, 34.9 ps FF | the same |
@@ -51,20 +51,20 @@ budgets are 415 ps (AXI, interrupts) and 336 ps (switch streams), at 833 ps.
 | The specification's outline | die of 24,860 to 24,870 um2 (`hia16`: 28,480 to 28,490 um2), 2:1 | 223.02 x 111.51 um (24,869 um2) | the same | the same | 238.68 x 119.34 um (28,484.1 um2) | sign-off `goals` |
 | Starting utilization | 54% +-2 of the core, at global placement | 57.3%, missed | as `hia`'s | 57.7%, missed | 57.5%, missed | `make check-floorplan`, `hia_fast-check-floorplan`, `hia16-check-floorplan` |
 | Pins and pin order | `hia_fast` equal to `hia`, `hia16` in `hia`'s order | \- | equal (one committed abstract) | 895 pins, 934 shapes, order equal | `hia`'s order, edges and layers, 893 signal pins | `make check-pins-hia_fast`, `check-pins-hia16`, sign-off `rebuilt` |
-| Transmit throughput, 1 to 4 KB frames | at most 17 cycles per packet | 16.27 | 16.27 | 16.36 | @@H16_TX@@ | bench `workload`, sign-off `goals` |
-| Receive throughput, 1 to 4 KB frames | at most 17 cycles per packet | 16.32 | 16.32 | 16.27 | @@H16_RX@@ | bench `workload`, sign-off `goals` |
-| Throughput, 256-byte frames in both directions | at most 17 cycles per packet (requirement) | 18.02, missed | 18.02, missed | 18.00, missed | @@H16_SF@@, missed | bench `short_frames`, sign-off `goals` |
-| The same, against the documents' figure | at most 18.1 over 400 packets | 18.02 | 18.02 | 18.00 | @@H16_SF@@ | bench `short_frames` |
+| Transmit throughput, 1 to 4 KB frames | at most 17 cycles per packet | 16.27 | 16.27 | 16.36 | 16.35 | bench `workload`, sign-off `goals` |
+| Receive throughput, 1 to 4 KB frames | at most 17 cycles per packet | 16.32 | 16.32 | 16.27 | 16.21 | bench `workload`, sign-off `goals` |
+| Throughput, 256-byte frames in both directions | at most 17 cycles per packet (requirement) | 18.02, missed | 18.02, missed | 18.00, missed | 17.95, missed | bench `short_frames`, sign-off `goals` |
+| The same, against the documents' figure | at most 18.1 over 400 packets | 18.02 | 18.02 | 18.00 | 17.95 | bench `short_frames` |
 | One direction alone, 256-byte frames, responses after 96 cycles | at most 17 cycles per packet | 17.00 transmit, 17.00 receive | the same | the same | the same | second bench `slow_reads`, `slow_writes` |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | not judged: three locked runs fail | the same | the same | the same | sign-off `mutants` (pending) |
 | Coverage of the RTL | 90% of lines and branches | not judged: three locked runs fail | the same | the same | the same | sign-off `coverage` (pending) |
-| Planned size | 57,882 cells at 12 rings, 64,301 at 16 (specification, section Size, at freeze) | 61,056 cells, 19,608 flip-flops | 72,625 placed cells, 58,935 legal logic cells | 58,032 cells, 19,608 flip-flops | @@H16_SIZE@@ | sign-off `size` |
+| Planned size | 57,882 cells at 12 rings, 64,301 at 16 (specification, section Size, at freeze) | 61,056 cells, 19,608 flip-flops | 72,625 placed cells, 58,935 legal logic cells | 58,032 cells, 19,608 flip-flops | 68,351 cells, 22,804 flip-flops | sign-off `size` |
 | SLVT share | at most 32% of cells | 3.0% | 3.0% | 3.4% | 4.2% | `make slvt-final`, `slvt-eco`, `hia_fast-slvt-final`, `hia16-slvt-final` |
-| Router violations | none | 0 | 0 | 0 | @@H16_ROUTER@@ | sign-off `routing` |
-| Static IR drop | 3% per rail | 1.79% (12.5 mV) VDD, 1.11% (7.7 mV) VSS | 1.79% (12.5 mV) VDD, 1.11% (7.7 mV) VSS | 1.94% (13.6 mV) VDD, 1.20% (8.4 mV) VSS | @@H16_IR@@ | sign-off `ir` |
-| Power on the workload | no limit (`hia16`: at most 94 mW) | 108.7 mW at TT, 943 ps | 109.6 mW, 943 ps | 120.8 mW at TT, 833 ps | @@H16_POWER@@ | sign-off `power`, `goals` |
-| DRC | no class beyond a stock block's | 0 markers judged | 0 markers judged | 0 markers judged | @@H16_DRC@@ | sign-off `drc` |
-| Slew, capacitance, fanout | Liberty and SDC limits | none over | none over | none over | @@H16_ELEC@@ | sign-off `electrical` |
+| Router violations | none | 0 | 0 | 0 | 0 | sign-off `routing` |
+| Static IR drop | 3% per rail | 1.79% (12.5 mV) VDD, 1.11% (7.7 mV) VSS | 1.79% (12.5 mV) VDD, 1.11% (7.7 mV) VSS | 1.94% (13.6 mV) VDD, 1.20% (8.4 mV) VSS | 1.28% (8.9 mV) VDD, 1.24% (8.7 mV) VSS | sign-off `ir` |
+| Power on the workload | no limit (`hia16`: at most 94 mW) | 108.7 mW at TT, 943 ps | 109.6 mW, 943 ps | 120.8 mW at TT, 833 ps | 112.1 mW at TT, 943 ps, missed | sign-off `power`, `goals` |
+| DRC | no class beyond a stock block's | 0 markers judged | 0 markers judged | 0 markers judged | 0 markers judged | sign-off `drc` |
+| Slew, capacitance, fanout | Liberty and SDC limits | none over | none over | none over | none over | sign-off `electrical` |
 
 Power and IR drop are estimates, because the memories have typical-only Liberty views and count 3 mW each.
 
@@ -89,7 +89,7 @@ Open:
   against the requirement's 17, because each frame pair needs 18 beats on each AXI channel, which carries one
   beat a cycle. The goal stands in `signoff/pending` at every level. One direction alone keeps 17, and the
   documents' figure of 18.1 over a window of 400 packets is met.
-- `hia16`'s power on the workload is @@H16_POWER_OPEN@@ against the locked goal of 94 mW. The power recovery is
+- `hia16`'s power on the workload is 112.1 mW against the locked goal of 94 mW. The power recovery is
   deferred.
 - Three runs of the locked testbench, `registers`, `errors` and `disable`, state the credit and frame rules
   before the present RTL: their switch forgets the receive credit of an idle ring's HopID and waits for a new
@@ -99,10 +99,11 @@ Open:
   itself. The locked testbench needs a switch that keeps its credits before these checks can pass again.
 - The starting utilization is 57.3% on `hia`, 57.7% on `hia_fast` and 57.5% on `hia16`, against 54 +-2: the
   credit records added about 3,200 cells after the outline was fixed. The layouts close at it.
-- Hold slack at FF is under 10 ps on every level (`hia` +0.3 ps at a memory input, whose hold time is a typical
-  value, @@HOLD_LIST@@), where the flow's 12 ps repair margin is what routing leaves. Flat timing at a chip top
-  can read a few ps worse than the block alone, so integration should keep that in view. On `hia`, 90 of its
-  744 timed memory inputs have less than 20 ps. The updated kit's levels hold every memory input to 20 ps.
+- Hold slack at FF is under 10 ps on `hia` (+0.3 ps, at a memory input whose hold time is a typical value),
+  `hia_fast` (+9.7 ps) and `hia16` (+9.9 ps), and +10.2 ps on `hia_eco`, where the flow's 12 ps repair margin
+  is what routing leaves. Flat timing at a chip top can read a few ps worse than the block alone, so
+  integration should keep that in view. On `hia`, 90 of its 744 timed memory inputs have less than 20 ps. The
+  updated kit's levels hold every memory input to 20 ps.
 - The credit records keep the credits of as many HopIDs as a direction has rings. With more HopIDs in use, an
   enable forgets the credits of a HopID that no enabled or busy ring uses, and a later enable with a forgotten
   receive HopID grants a second credit. A HopID moved to a ring while the ring that held it is still busy, and
