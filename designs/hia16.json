@@ -11,6 +11,7 @@
     "build/hia16/rtl/hia_ring_mgr.v",
     "build/hia16/rtl/hia_ring_mgr_counter.v",
     "build/hia16/rtl/hia_ring_mgr_credit.v",
+    "build/hia16/rtl/hia_ring_mgr_hops.v",
     "build/hia16/rtl/hia_ring_mgr_mux.v",
     "build/hia16/rtl/hia_ring_mgr_regs.v",
     "build/hia16/rtl/hia_ring_mgr_ring.v",
@@ -21,7 +22,6 @@
     "build/hia16/rtl/hia_rx_credit.v",
     "build/hia16/rtl/hia_rx_desc.v",
     "build/hia16/rtl/hia_rx_fifo.v",
-    "build/hia16/rtl/hia_rx_grant.v",
     "build/hia16/rtl/hia_rx_input.v",
     "build/hia16/rtl/hia_rx_issue.v",
     "build/hia16/rtl/hia_rx_path.v",

@@ -11,6 +11,7 @@
     "rtl/hia_ring_mgr.v",
     "rtl/hia_ring_mgr_counter.v",
     "rtl/hia_ring_mgr_credit.v",
+    "rtl/hia_ring_mgr_hops.v",
     "rtl/hia_ring_mgr_mux.v",
     "rtl/hia_ring_mgr_regs.v",
     "rtl/hia_ring_mgr_ring.v",
@@ -21,7 +22,6 @@
     "rtl/hia_rx_credit.v",
     "rtl/hia_rx_desc.v",
     "rtl/hia_rx_fifo.v",
-    "rtl/hia_rx_grant.v",
     "rtl/hia_rx_input.v",
     "rtl/hia_rx_issue.v",
     "rtl/hia_rx_path.v",

@@ -130,6 +130,7 @@ module hia #(
     wire [RINGS-1:0]    rx_run;
     wire [RINGS-1:0]    tx_start;
     wire [RINGS-1:0]    rx_start;
+    wire [RINGS-1:0]    rx_grant;
     wire [RINGS*16-1:0] tx_tail;
     wire [RINGS*16-1:0] rx_tail;
     wire [RINGS*4-1:0]  tx_size;
@@ -243,6 +244,7 @@ module hia #(
         .rx_run                 (rx_run),
         .tx_start               (tx_start),
         .rx_start               (rx_start),
+        .rx_grant               (rx_grant),
         .tx_tail                (tx_tail),
         .rx_tail                (rx_tail),
         .tx_size                (tx_size),
@@ -389,6 +391,7 @@ module hia #(
         .test_en      (scan_en),
         .run          (rx_run),
         .start        (rx_start),
+        .grant        (rx_grant),
         .hopid        (rx_hopid),
         .eof_pdf      (rx_eof_pdf),
         .sw_valid     (sw_rx_valid),

@@ -16,6 +16,7 @@ module hia_ring_mgr #(
     output [RINGS-1:0] rx_run,
     output [RINGS-1:0] tx_start,
     output [RINGS-1:0] rx_start,
+    output reg [RINGS-1:0] rx_grant,
     output [RINGS*16-1:0] tx_tail,
     output [RINGS*16-1:0] rx_tail,
     output [RINGS*4-1:0] tx_size,
@@ -108,6 +109,21 @@ module hia_ring_mgr #(
     wire [31:0]      enable_all;
     wire [32*11-1:0] hopid_all;
 
+    wire                hop_look;
+    wire                hop_look_rx;
+    wire [10:0]         hop_look_id;
+    wire                hop_known;
+    wire                hop_room;
+    // a record for each ring's HopID and one more in each direction, so that a ring can still move to a
+    // new HopID once every ring has held one
+    localparam RECORDS = RINGS + 1;
+    localparam INDEX   = RECORDS > 16 ? 5 : 4;
+
+    wire [INDEX-1:0]      hop_record;
+    wire                  hop_fresh;
+    wire [RECORDS-1:0]    tx_rec_valid;
+    wire [RECORDS*11-1:0] tx_rec_hopid;
+
     hia_ring_mgr_regs #(.RINGS(RINGS)) u_regs (
         .clk                  (clk),
         .rst                  (rst),
@@ -124,6 +140,11 @@ module hia_ring_mgr #(
         .ring_credit          (credit_read),
         .ring_enable          (enable_all),
         .ring_hopid           (hopid_all),
+        .hop_look             (hop_look),
+        .hop_look_rx          (hop_look_rx),
+        .hop_look_id          (hop_look_id),
+        .hop_known            (hop_known),
+        .hop_room             (hop_room),
         .rx_discard_count     (discard_count),
         .rx_overrun_count     (overrun_count),
         .tx_credit_drop_count (credit_drop_count),
@@ -256,17 +277,41 @@ module hia_ring_mgr #(
             tick     <= &prescale;
         end
 
+    // HopID records of both directions
+    hia_ring_mgr_hops #(.RECORDS(RECORDS), .INDEX(INDEX)) u_hops (
+        .clk        (clk),
+        .rst        (rst),
+        .test_en    (test_en),
+        .look       (hop_look),
+        .look_rx    (hop_look_rx),
+        .look_hopid (hop_look_id),
+        .known      (hop_known),
+        .room       (hop_room),
+        .make       (start_we),
+        .record     (hop_record),
+        .fresh      (hop_fresh),
+        .tx_valid   (tx_rec_valid),
+        .tx_hopid   (tx_rec_hopid)
+    );
+
+    // a receive enable that made its HopID's record grants one credit
+    always @(posedge clk)
+        if (rst)
+            rx_grant <= {RINGS{1'b0}};
+        else
+            rx_grant <= rx_start & {RINGS{hop_fresh}};
+
     // transmit credit records
     wire             credit_drop;
-    wire [RINGS-1:0] tx_hold;
     wire [RINGS-1:0] tx_start_we;
 
-    hia_ring_mgr_credit #(.RINGS(RINGS)) u_credit (
+    hia_ring_mgr_credit #(.RINGS(RINGS), .RECORDS(RECORDS), .INDEX(INDEX)) u_credit (
         .clk          (clk),
         .rst          (rst),
         .start        (tx_start_we),
-        .ring_hopid   (tx_hopid),
-        .ring_hold    (tx_hold),
+        .start_record (hop_record),
+        .rec_valid    (tx_rec_valid),
+        .rec_hopid    (tx_rec_hopid),
         .crd_valid    (sw_tx_crd_valid),
         .crd_hopid    (sw_tx_crd_hopid),
         .take         (tx_credit_take),
@@ -430,7 +475,6 @@ module hia_ring_mgr #(
             assign tx_hopid[r*11 +: 11] = cfg_all[r*54 + 7 +: 11];
             assign tx_sof_pdf[r*4 +: 4] = cfg_all[r*54 + 18 +: 4];
             assign tx_eof_pdf[r*4 +: 4] = cfg_all[r*54 + 22 +: 4];
-            assign tx_hold[r]           = cfg_all[r*54] | ~idle_all[r];
             assign tx_start_we[r]       = start_we & cfg_hit[r];
             assign rx_hopid[r*11 +: 11] = cfg_all[(16 + r)*54 + 7 +: 11];
             assign rx_eof_pdf[r*4 +: 4] = cfg_all[(16 + r)*54 + 22 +: 4];

@@ -16,6 +16,11 @@ module hia_ring_mgr_regs #(
     input      [7:0]       ring_credit,
     input      [31:0]      ring_enable,
     input      [32*11-1:0] ring_hopid,
+    output                 hop_look,
+    output                 hop_look_rx,
+    output     [10:0]      hop_look_id,
+    input                  hop_known,
+    input                  hop_room,
     input      [15:0]      rx_discard_count,
     input      [15:0]      rx_overrun_count,
     input      [15:0]      tx_credit_drop_count,
@@ -180,7 +185,7 @@ module hia_ring_mgr_regs #(
             default:     global_word = 32'd0;
         endcase
 
-    // refusals other than the HopID clash, which needs one more step
+    // refusals other than the HopID clash and full records, which need one more step
     reg refused;
 
     always @(*) begin
@@ -245,7 +250,13 @@ module hia_ring_mgr_regs #(
         end
     endgenerate
 
+    // the HopID records of the ring's direction
+    assign hop_look    = step[2];
+    assign hop_look_rx = sel[4];
+    assign hop_look_id = cur_hopid;
+
     reg [31:0] clash_q;
+    reg        full_q;
     reg        refused_q;
     reg        check_clash_q;
     reg [31:0] word_q;
@@ -261,6 +272,7 @@ module hia_ring_mgr_regs #(
     always @(posedge clk)
         if (step[2]) begin
             clash_q         <= clash_now;
+            full_q          <= ~hop_known & ~hop_room;
             refused_q       <= refused;
             check_clash_q   <= ring_write & (offset == CTRL) & enabling;
             word_q          <= ring_area ? ring_word : global_word;
@@ -281,7 +293,7 @@ module hia_ring_mgr_regs #(
         end
 
     // step 3: verdict, then response and writes together
-    wire failed = refused_q | (check_clash_q & |clash_q);
+    wire failed = refused_q | (check_clash_q & (|clash_q | full_q));
     wire commit = step[3] & ~failed;
 
     reg [53:0] cfg_bus_q;

@@ -6,6 +6,7 @@ module hia_rx_path #(
     input  test_en,
     input  [RINGS-1:0] run,
     input  [RINGS-1:0] start,
+    input  [RINGS-1:0] grant,
     input  [RINGS*11-1:0] hopid,
     input  [RINGS*4-1:0] eof_pdf,
     input  sw_valid,
@@ -84,20 +85,6 @@ module hia_rx_path #(
         .discard       (discard),
         .discard_hopid (discard_hopid),
         .overrun       (overrun)
-    );
-
-    // credits granted at enable
-    wire [RINGS-1:0] grant;
-    wire [RINGS-1:0] granting;
-
-    hia_rx_grant #(.RINGS(RINGS)) u_grant (
-        .clk     (clk),
-        .rst     (rst),
-        .test_en (test_en),
-        .start   (start),
-        .hopid   (hopid),
-        .grant   (grant),
-        .busy    (granting)
     );
 
     // staged packets
@@ -534,7 +521,7 @@ module hia_rx_path #(
         if (rst)
             busy_q <= {RINGS{1'b0}};
         else
-            busy_q <= receiving | full | locked | fetching | granting | credit | credit_pending | burst_busy;
+            busy_q <= receiving | full | locked | fetching | credit | credit_pending | burst_busy;
 
     assign busy = busy_q;
 
