@@ -8,6 +8,7 @@ module hia_tb_extra;
   string test;
   int latency;
   int rings;
+  int records;
   longint watchdog_cycles = 60000;
   bit finishing = 0;
 
@@ -306,14 +307,19 @@ module hia_tb_extra;
   localparam bit [4:0] CTRL = 5'h08;
   localparam bit [4:0] HOP = 5'h0C;
   localparam bit [4:0] TAIL = 5'h10;
+  localparam bit [4:0] HEAD = 5'h14;
   localparam bit [4:0] STATUS = 5'h18;
+  localparam bit [11:0] RX_DISCARD = 12'h408;
   localparam bit [11:0] RX_OVERRUN = 12'h40C;
   localparam bit [11:0] TX_CRD_DROP = 12'h410;
+  localparam bit [11:0] IRQ_WIRES = 12'h414;
 
   bit [47:0] ring_base [2][MAX_RINGS];
   int ring_size [2][MAX_RINGS];
   longint ring_posted [2][MAX_RINGS];
   bit [47:0] rx_buffer [MAX_RINGS][int];
+  bit ring_on [2][MAX_RINGS];
+  bit [10:0] ring_hop [2][MAX_RINGS];
 
   function automatic string ring_name(int dir);
     if (dir)
@@ -335,6 +341,7 @@ module hia_tb_extra;
 
   task automatic set_hop(int dir, int n, bit [10:0] hop, bit [3:0] sof, bit [3:0] eof);
     wr(reg_addr(dir, n, HOP), {8'd0, eof, sof, 5'd0, hop});
+    ring_hop[dir][n] = hop;
   endtask
 
   task automatic program_ring(int dir, int n, bit [10:0] hop, bit [3:0] sof, bit [3:0] eof, int size_code);
@@ -350,10 +357,34 @@ module hia_tb_extra;
   task automatic enable_ring(int dir, int n);
     ring_posted[dir][n] = 0;
     wr(reg_addr(dir, n, CTRL), ctrl_value(dir, n, 1));
+    ring_on[dir][n] = 1;
   endtask
 
   task automatic disable_ring(int dir, int n);
     wr(reg_addr(dir, n, CTRL), ctrl_value(dir, n, 0));
+    ring_on[dir][n] = 0;
+  endtask
+
+  // an enable with a HopID that no record holds while every record of the direction holds another
+  task automatic enable_refused(int dir, int n, bit [10:0] hop);
+    bit [31:0] c;
+    bit [31:0] s;
+    bit err;
+    apb(1, reg_addr(dir, n, CTRL), ctrl_value(dir, n, 1), c, err);
+    rd(reg_addr(dir, n, CTRL), c);
+    rd(reg_addr(dir, n, STATUS), s);
+    if (!err)
+      fail($sformatf("%s ring %0d enabled with HopID %03h while all %0d records hold other HopIDs, expected PSLVERR",
+                     ring_name(dir), n, hop, records));
+    else if (c[0] || !s[1])
+      fail($sformatf("%s ring %0d reads CTRL %08h and STATUS %08h after its refused enable", ring_name(dir), n, c,
+                     s));
+
+    // disable a ring that took the enable anyway, so that +keep_going can show the later checks
+    if (c[0]) begin
+      disable_ring(dir, n);
+      wait_idle(dir, n);
+    end
   endtask
 
   task automatic wait_idle(int dir, int n);
@@ -520,6 +551,19 @@ module hia_tb_extra;
   task automatic expect_held(int h, int count, string what);
     if (rx_held[h] != count)
       fail($sformatf("%s: switch holds %0d receive credits under HopID %03h, expected %0d", what, rx_held[h], h,
+                     count));
+  endtask
+
+  // receive credits at the port, per HopID
+  int rx_granted [HOPS];
+
+  always @(posedge clk)
+    if (rst_n && sw_rx_crd_valid === 1'b1)
+      rx_granted[sw_rx_crd_hopid]++;
+
+  task automatic expect_granted(int h, int count, string what);
+    if (rx_granted[h] != count)
+      fail($sformatf("%s: %0d receive credits granted under HopID %03h, expected %0d", what, rx_granted[h], h,
                      count));
   endtask
 
@@ -1028,6 +1072,267 @@ module hia_tb_extra;
     check_rx_frame(4, 1, f);
   endtask
 
+  // end of a run: nothing in flight, then the enabled rings and the counters
+
+  function automatic bit quiet();
+    if (tx_due.size() > 0 || u_sw.tx_cur != null || u_sw.rx_cur != null || sw_tx_valid === 1'b1)
+      return 0;
+    foreach (rx_hops[i])
+      if (rx_queue[rx_hops[i]].size() > 0)
+        return 0;
+    return u_axi.reads.size() == 0 && u_axi.writes.size() == 0 && u_axi.responses.size() == 0 &&
+           u_axi.beats.size() == 0;
+  endfunction
+
+  task automatic final_checks(int discard, int overrun, int dropped);
+    longint start;
+    bit [31:0] s;
+    bit [31:0] v;
+    int done;
+    start = cycle;
+    while (!quiet()) begin
+      if (cycle - start > 5000) begin
+        fail("switch or memory traffic still in flight 5000 cycles after the last check");
+        break;
+      end
+      wait_cycles(8);
+    end
+    wait_cycles(100);
+
+    for (int dir = 0; dir < 2; dir++)
+      for (int n = 0; n < rings; n++) begin
+        if (!ring_on[dir][n])
+          continue;
+        rd(reg_addr(dir, n, STATUS), s);
+        if (s[2] || s[1])
+          fail($sformatf("%s ring %0d STATUS %08h at the end: ERROR %0d, IDLE %0d while enabled", ring_name(dir), n,
+                         s, s[2], s[1]));
+        if (dir == 0 && s[15:8] != 8'(tx_granted[ring_hop[0][n]] - tx_received[ring_hop[0][n]]))
+          fail($sformatf("transmit ring %0d CREDIT %0d at the end, expected %0d", n, s[15:8],
+                         tx_granted[ring_hop[0][n]] - tx_received[ring_hop[0][n]]));
+        if (dir == 1 && s[15:8] != 0)
+          fail($sformatf("receive ring %0d CREDIT %0d", n, s[15:8]));
+        done = 0;
+        while (done < ring_posted[dir][n] && status_of(dir, n, done)[31])
+          done++;
+        rd(reg_addr(dir, n, HEAD), v);
+        if (v != 32'(done % ring_size[dir][n]))
+          fail($sformatf("%s ring %0d HEAD %0d at the end, expected %0d", ring_name(dir), n, v,
+                         done % ring_size[dir][n]));
+      end
+
+    check_global(RX_DISCARD, "RX_DISCARD", discard);
+    check_global(RX_OVERRUN, "RX_OVERRUN", overrun);
+    check_global(TX_CRD_DROP, "TX_CRD_DROP", dropped);
+    rd(IRQ_WIRES, v);
+    if (v != irq)
+      fail($sformatf("IRQ_WIRES %08h while irq is %08h", v, irq));
+  endtask
+
+  task automatic wait_head(int dir, int n, int expected, int limit);
+    bit [31:0] v;
+    longint start;
+    start = cycle;
+    forever begin
+      rd(reg_addr(dir, n, HEAD), v);
+      if (v == 32'(expected))
+        break;
+      if (cycle - start > limit) begin
+        fail($sformatf("%s ring %0d HEAD %0d after %0d cycles, expected %0d", ring_name(dir), n, v, limit,
+                       expected));
+        break;
+      end
+      wait_cycles(16);
+    end
+  endtask
+
+  // every transmit record held, then a HopID without one
+
+  function automatic bit [10:0] tx_limit_hop(int i);
+    return 11'h200 + 11'(37 * i);
+  endfunction
+
+  task automatic test_hop_limit_tx();
+    bit [10:0] last;
+    bit [10:0] extra;
+    bit [47:0] a;
+    last = tx_limit_hop(records - 1);
+    extra = tx_limit_hop(records);
+
+    // one ring through RINGS + 1 HopIDs, three credits each
+    program_ring(0, 1, tx_limit_hop(0), 4'h3, 4'hb, 2);
+    for (int i = 0; i < records; i++) begin
+      set_hop(0, 1, tx_limit_hop(i), 4'h3, 4'hb);
+      enable_ring(0, 1);
+      grant(tx_limit_hop(i), 3);
+      wait_cycles(100);
+      check_credit(1, 3, $sformatf("with HopID %03h", tx_limit_hop(i)));
+      disable_ring(0, 1);
+      wait_idle(0, 1);
+    end
+
+    // no record for one more HopID, and its credit is dropped
+    set_hop(0, 1, extra, 4'h3, 4'hb);
+    enable_refused(0, 1, extra);
+    check_credit(1, 3, "after the refused enable");
+    grant(extra, 1);
+    wait_returns(200);
+    check_global(TX_CRD_DROP, "TX_CRD_DROP after a credit under the refused HopID", 1);
+
+    // the last HopID kept its record
+    set_hop(0, 1, last, 4'h3, 4'hb);
+    enable_ring(0, 1);
+    check_credit(1, 3, $sformatf("enabled again with HopID %03h", last));
+    a = tx_frame(100, 0);
+    post_tx(1, '{a}, '{100});
+    wait_tx(last, 1, 3000);
+    check_packet(last, 0, 4'hb, a, 100);
+    check_writeback(0, 1, 0, 0, 1, 100);
+    wait_head(0, 1, 1, 300);
+    expect_tx_count(last, 1, "100-byte frame");
+    check_credit(1, 2, "after the 100-byte frame");
+    final_checks(0, 0, 1);
+  endtask
+
+  // a frame cut under a HopID while every transmit record is held
+
+  task automatic test_hop_limit_cut();
+    bit [10:0] h;
+    bit [10:0] fresh;
+    bit [47:0] a;
+    bit [47:0] b;
+    h = 11'h351;
+    fresh = 11'h6c4;
+
+    // ring 0 disabled after two packets of a 2000-byte frame
+    program_ring(0, 0, h, 4'h4, 4'hc, 2);
+    enable_ring(0, 0);
+    grant(h, 2);
+    a = tx_frame(2000, 0);
+    post_tx(0, '{a}, '{2000});
+    wait_tx(h, 2, 3000);
+    wait_cycles(300);
+    expect_tx_count(h, 2, "2000-byte frame on two credits");
+    check_packet(h, 0, 4'h4, a, 256);
+    check_packet(h, 1, 4'h4, a + 256, 256);
+    disable_ring(0, 0);
+    wait_idle(0, 0);
+
+    // the other rings fill the remaining records
+    for (int n = 1; n < rings; n++) begin
+      program_ring(0, n, 11'h0a0 + 11'(41 * n), 4'h5, 4'hc, 2);
+      enable_ring(0, n);
+      grant(11'h0a0 + 41 * n, 1);
+      wait_cycles(100);
+      check_credit(n, 1, "after one credit");
+      disable_ring(0, n);
+      wait_idle(0, n);
+    end
+
+    // ring 0 takes the last record with a HopID of its own, and then has none for a new one
+    set_hop(0, 0, 11'h0a0, 4'h4, 4'hc);
+    enable_ring(0, 0);
+    check_credit(0, 0, "with the last record");
+    disable_ring(0, 0);
+    wait_idle(0, 0);
+    set_hop(0, 0, fresh, 4'h4, 4'hc);
+    enable_refused(0, 0, fresh);
+    check_credit(0, 0, "after the refused enable");
+
+    // ring 1 takes the cut frame's HopID; both rings share EOF_PDF, so the closing packet's PDF is known
+    set_hop(0, 1, h, 4'h5, 4'hc);
+    enable_ring(0, 1);
+    check_credit(1, 0, $sformatf("enabled with HopID %03h", h));
+    grant(h, 3);
+    b = tx_frame(300, 0);
+    post_tx(1, '{b}, '{300});
+    wait_tx(h, 5, 3000);
+    check_writeback(0, 1, 0, 0, 1, 300);
+    wait_cycles(200);
+    check_closing(h, 2, 4'hc);
+    check_packet(h, 3, 4'h5, b, 256);
+    check_packet(h, 4, 4'hc, b + 256, 44);
+    expect_tx_count(h, 5, "300-byte frame after the cut one");
+    if (writebacks.exists(desc_addr(0, 0, 0)))
+      fail("cut 2000-byte frame written back");
+    final_checks(0, 0, 0);
+  endtask
+
+  // every receive record held, then a HopID without one
+
+  function automatic bit [10:0] rx_limit_hop(int i);
+    return 11'h150 + 11'(53 * i);
+  endfunction
+
+  task automatic test_hop_limit_rx();
+    bit [10:0] last;
+    bit [10:0] extra;
+    byte unsigned f[$];
+    byte unsigned g[$];
+    longint start;
+    int expected;
+    int total;
+    last = rx_limit_hop(records - 1);
+    extra = rx_limit_hop(records);
+
+    // one ring through RINGS + 1 HopIDs, one credit each
+    program_ring(1, 0, rx_limit_hop(0), 4'h2, 4'ha, 2);
+    for (int i = 0; i < records; i++) begin
+      set_hop(1, 0, rx_limit_hop(i), 4'h2, 4'ha);
+      enable_ring(1, 0);
+      wait_held(rx_limit_hop(i), 300, $sformatf("receive ring 0 enabled with HopID %03h", rx_limit_hop(i)));
+      wait_cycles(100);
+      expect_granted(rx_limit_hop(i), 1, "first enable");
+      disable_ring(1, 0);
+      wait_idle(1, 0);
+    end
+
+    // no record and no credit for one more HopID
+    set_hop(1, 0, extra, 4'h2, 4'ha);
+    enable_refused(1, 0, extra);
+    wait_cycles(300);
+    expect_granted(extra, 0, "refused enable");
+
+    // the last HopID kept its record, and the switch still holds its credit
+    set_hop(1, 0, last, 4'h2, 4'ha);
+    enable_ring(1, 0);
+    wait_cycles(300);
+    expect_granted(last, 1, "enabled again");
+    expect_held(last, 1, "enabled again");
+
+    // the second frame waits for the credit of the first one's drain
+    post_rx(0, 3, 1000);
+    random_bytes(f, 256);
+    send_frame(last, 4'h2, 4'ha, f);
+    random_bytes(g, 256);
+    send_frame(last, 4'h2, 4'ha, g);
+    check_rx_frame(0, 0, f);
+    check_rx_frame(0, 1, g);
+    start = cycle;
+    while (rx_granted[last] < 3 && cycle - start < 1000)
+      wait_cycles(8);
+    wait_cycles(100);
+    expect_granted(last, 3, "two frames drained");
+    expect_held(last, 1, "two frames drained");
+
+    // one credit per record and one per drained packet, nothing else
+    total = 0;
+    for (int h = 0; h < HOPS; h++) begin
+      expected = 0;
+      for (int i = 0; i < records; i++)
+        if (h == rx_limit_hop(i))
+          expected = 1;
+      if (h == last)
+        expected = 3;
+      if (rx_granted[h] != expected)
+        fail($sformatf("%0d receive credits granted under HopID %03h, expected %0d", rx_granted[h], h, expected));
+      total += rx_granted[h];
+    end
+    if (total != records + 2)
+      fail($sformatf("%0d receive credits granted in all, expected %0d", total, records + 2));
+    final_checks(0, 0, 0);
+  endtask
+
   // receive alone with slow write responses
 
   task automatic test_slow_writes();
@@ -1259,12 +1564,16 @@ module hia_tb_extra;
       fail($sformatf("CONFIG reads %08h", v));
       rings = 12;
     end
+    records = rings + 1;
     $display("%0d rings each way", rings);
 
     case (test)
       "rx_credits": test_rx_credits();
       "tx_credits": test_tx_credits();
       "cut_frames": test_cut_frames();
+      "hop_limit_tx": test_hop_limit_tx();
+      "hop_limit_cut": test_hop_limit_cut();
+      "hop_limit_rx": test_hop_limit_rx();
       "slow_writes": begin
         watchdog_cycles = 40000;
         test_slow_writes();
