@@ -110,8 +110,9 @@ Credits over a disable and frames cut short
 
 Four faults found at the ports after release 1.3 changed the credit and frame rules and added credit records
 to both directions. They are D14 to D17 below. The new design was then reviewed by reading its RTL against the
-interface and by simulating the transmit credit unit alone, which showed R6 to R8. Tests named
-without a testbench are runs of ``hia_tb_extra``.
+interface and by simulating the transmit credit unit alone, which showed R6 to R8. D18 to D20 were found at the
+ports once a direction had used more HopIDs than it has rings, and led to the present HopID records, which are
+never reused. Tests named without a testbench are runs of ``hia_tb_extra``.
 
 .. list-table::
    :header-rows: 1
@@ -125,12 +126,12 @@ without a testbench are runs of ``hia_tb_extra``.
    * - D14
      - high
      - A receive ring with HopID h is enabled, disabled with no traffic and enabled again, and grants a second credit under h while the switch still holds the first. The switch sends two packets back to back, and the second is lost in RX_OVERRUN. A HopID moved to another receive ring does the same.
-     - Grant records, one per ring place: an enable grants a credit only for a HopID that no record holds.
+     - HopID records, ``RINGS`` + 1 in each direction and kept until reset: an enable grants a credit only when it makes its HopID's record.
      - ``rx_credits``
    * - D15
      - high
      - A transmit ring that holds all eight credits of its path is disabled and enabled. The enable clears its count, credits returned while it is disabled are dropped, and it never sends again.
-     - Credit records per HopID, kept over a disable, an enable and a move of the HopID, counting while no ring is enabled with it.
+     - A credit count and an OPEN bit in each transmit HopID record, kept over a disable, an enable and a move of the HopID, counting while no ring is enabled with it.
      - ``tx_credits``
    * - D16
      - high
@@ -145,18 +146,33 @@ without a testbench are runs of ``hia_tb_extra``.
    * - R6
      - high
      - Transmit ring 0 sends one packet on HopID 100 and is disabled. Ring 1 is enabled with HopID 200 and takes record 0, whose count is 0, although eleven records never held a HopID. The switch then returns the credit of ring 0's packet, which is dropped, and ring 0 enabled again with HopID 100 never sends.
-     - An enable takes a record that never held a HopID first, and one of another HopID only when every record holds one.
+     - Then an enable took a record that never held a HopID first. Now no record is ever taken from another HopID (D18 to D20).
      - ``tx_credits``
    * - R7
      - high
      - With R6's choice, a walk that kept finding credits on the record it was about to take started again, and the credits of a second enable that waited behind it were dropped.
-     - The walk no longer restarts and ends within ``RINGS`` + 3 cycles, under the time between two APB writes, so no enable waits behind another.
-     - By the bound on the walk and the APB access time (specification, sections Ring manager and Clocks and resets)
+     - Then the walk no longer restarted. Now there is no walk: the enable links its ring to the record that the register access looked up.
+     - ``tx_credits``, and the locked runs ``registers``, ``errors`` and ``disable``
    * - R8
      - medium
      - At a count of 255, a returned credit and a take in one cycle left 254 and counted a drop, and a credit and a restore at 254 lost one credit without counting it.
      - A returned credit is refused only where the count has no room after the take and the restore of the same cycle.
      - ``tx_credits`` checks the totals at 255. The cycle of a take is not seen at the ports, so the meeting itself is not told apart.
+   * - D18
+     - high
+     - A transmit ring is enabled with thirteen HopIDs in turn, each given 3 credits and disabled. The thirteenth enable takes the record of the twelfth, so the ring enabled again with the twelfth reads CREDIT 0 and never sends its frame.
+     - Records are never taken from another HopID. An enable with a HopID beyond the direction's ``RINGS`` + 1 records fails with PSLVERR and no effect.
+     - ``hop_limit_tx``
+   * - D19
+     - high
+     - A frame cut by a disable leaves HopID h open. After the other eleven rings and a new HopID of the same ring are enabled, h's record is taken and its OPEN bit cleared, so the next ring enabled with h sends its frame with no closing packet and the receiver joins the two frames.
+     - As D18: the record of h, with its OPEN bit, stays until reset.
+     - ``hop_limit_cut``
+   * - D20
+     - high
+     - A receive ring is enabled with thirteen HopIDs in turn. The thirteenth drops the twelfth from the grant records, so the ring enabled again with the twelfth grants a second credit and the switch's second packet is lost in RX_OVERRUN.
+     - As D18, for the receive records.
+     - ``hop_limit_rx``
 
 Sixteen-ring derivative
 -----------------------

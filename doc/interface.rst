@@ -114,15 +114,20 @@ The receive path does not check the HEC, because the switch checks it before for
 Credits. No port tells the switch that a ring was disabled, enabled or given another HopID, so the switch keeps
 its credits, and the block keeps them right over those changes.
 
+The block keeps a record of each HopID that a ring of a direction has been enabled with since ``rst_n``, up to
+``RINGS`` + 1 records in each direction. The first enable with a HopID makes its record, and the record stays
+until ``rst_n``. Once a direction holds ``RINGS`` + 1 records, an enable with any other HopID fails (section
+Registers, write rules), so no credit and no open frame is lost to a record being reused.
+
 The switch returns one transmit credit per packet that it can take for a HopID. The block counts these credits
-per HopID, from 0 to 255, in one record for each transmit ring, and a credit is counted in the record of its
-HopID whether or not a ring is enabled with that HopID when it arrives. A transmit ring sends a packet only while
-the count of its HopID is above zero, and takes one credit for each packet.
+in the record of the HopID, from 0 to 255, whether or not a ring is enabled with that HopID when it arrives. A
+credit under a HopID that has no transmit record is dropped and counted. A transmit ring sends a packet only
+while the count of its HopID is above zero, and takes one credit for each packet.
 
 For each HopID of its receive rings the block grants the switch one credit, because each ring has staging for
-exactly one packet. The block remembers each HopID under which it has granted a credit, in one record for each
-receive ring, until ``rst_n``. Enabling a receive ring grants a credit under its HopID only when no record holds
-that HopID, and a staged packet's credit is returned when the packet has been drained or discarded.
+exactly one packet. Enabling a receive ring grants that credit only when the enable makes the HopID's record, so
+once per HopID until ``rst_n``. A staged packet's credit is returned when the packet has been drained or
+discarded.
 
 APB
 ~~~
@@ -247,13 +252,11 @@ Enable, disable and errors
 
 Enabling a ring (ENABLE written from 0 to 1) sets TAIL, HEAD and the ring's internal pointers to 0 and clears
 ERROR, IRQ_PENDING and the moderation timer. A transmit ring then sends on the credits counted for its HopID,
-and a receive ring grants one credit under its HopID unless a record holds that HopID (section Switch streams).
-A disable and an enable with the same HopID therefore keep the credits on both streams, and so does a HopID
-moved from one ring to another. Software must move a HopID only once the ring that held it reads IDLE.
-The records are as many as the rings of a direction. An enable with a HopID that no record holds takes a record
-that has never held one. Once every record holds a HopID, it takes the record of a HopID that no enabled or busy
-ring uses, and that HopID is forgotten: on transmit its credits, including those still on their way back, and its
-open frame, and on receive a later enable with it grants a second credit.
+and a receive ring grants one credit under its HopID if the enable makes the HopID's record (section Switch
+streams). A disable and an enable with the same HopID therefore keep the credits on both streams, and so does a
+HopID moved from one ring to another. Software must move a HopID only once the ring that held it reads IDLE.
+Each direction can use ``RINGS`` + 1 HopIDs between resets of the ``clk`` domain. An enable with a further HopID
+fails with PSLVERR and no effect, and only a reset of the ``clk`` domain frees the records.
 
 Disabling a ring (ENABLE written from 1 to 0) stops it: no new descriptor fetch, frame read or packet is
 started for it. Transfers already issued complete. On transmit, a packet whose first read has been issued is
@@ -343,6 +346,8 @@ Write rules. A write fails with PSLVERR and no effect when:
 - it changes ENABLE from 0 to 1 on a ring that is not IDLE;
 - it sets ENABLE on a ring whose HOPID equals the HOPID of another enabled ring of the same direction, or it
   would leave ENABLE set while giving the ring such a HOPID;
+- it sets ENABLE on a ring whose HOPID has no record in its direction while that direction's ``RINGS`` + 1
+  records all hold other HopIDs (section Switch streams);
 - it goes to TAIL of a disabled ring, or writes a TAIL not below the ring size;
 - it goes to HEAD, or to any read-only register below.
 
@@ -375,9 +380,9 @@ Requests                                            Outcome
 =================================================== =========================================================
 A credit returned and a credit used on one HopID     Both count: the credit count is unchanged.
 A credit for the HopID of a transmit ring that is    Counted once. After the CTRL write's PREADY it goes
-being enabled                                        to the record that the enable gives the HopID. During
-                                                     the write it is dropped and counted unless a record
-                                                     already holds the HopID.
+being enabled                                        to the HopID's record. During the write, where the
+                                                     enable makes the record, it goes there or is dropped
+                                                     and counted.
 IRQ_PENDING set by hardware and cleared by software  It stays set.
 A counter cleared by software and counting an event  The event is counted after the clear (value 1).
 A packet header for a ring in the cycle it is        Matched against the ring's enable before the write.

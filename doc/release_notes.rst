@@ -22,9 +22,11 @@ These changes are not released. They change the RTL after freeze, so every level
 level is signed off (the README gives the status).
 
 - The block keeps the switch's credits right over a disable and an enable of a ring and over a HopID moved
-  from one ring to another. Transmit credits are counted per HopID in credit records (``hia_ring_mgr_credit``),
-  which replace the rings' own counters, and the receive path grants at most one credit per HopID from its
-  grant records (``hia_rx_grant``). Design review rows D14 and D15, R6 to R8.
+  from one ring to another. HopID records (``hia_ring_mgr_hops``), ``RINGS`` + 1 in each direction and kept
+  until reset, hold every HopID that a direction has been enabled with. Transmit credits are counted per record
+  (``hia_ring_mgr_credit``), which replaces the rings' own counters, and a receive enable grants a credit only
+  when it makes its HopID's record. An enable with a HopID beyond the records fails with PSLVERR. Design review
+  rows D14, D15, R6 to R8 and D18 to D20.
 - A frame cut short after its first packet, by a failed read, a disable or an error stop, is ended at the
   receiver by a closing packet with EOF_PDF and Length 1. Design review row D16.
 - The receive writeback queue holds eight closed buffers instead of four, so one-packet frames keep 17 cycles
@@ -33,13 +35,13 @@ level is signed off (the README gives the status).
   fourteen points of behaviour at the ports that it had left open. The specification states the miss of the
   requirement's 17 cycles per packet for 256-byte frames in both directions, with the bound of 18.1 that the
   testbenches hold.
-- A second testbench, ``hia_tb_extra``, with seven runs on the new rules and the rates, runs in every level's
-  sign-off beside the locked one. Three locked runs state the earlier rules and fail, and stand in
-  ``signoff/pending`` with the coverage and mutant checks that need them.
+- A second testbench, ``hia_tb_extra``, with ten runs on the new rules, the HopID records and the rates, runs
+  in every level's sign-off beside the locked one. The locked testbench follows the new credit and frame rules,
+  and all its runs pass.
 - The locked limits add the requirement's goal of 17 cycles per packet for 256-byte frames at every level and
   ``hia16``'s power goal of 94 mW. Both are missed and stand in ``signoff/pending``.
 - CI and ``make signoff`` accept a failing project check only where each failing item stands in
-  ``signoff/pending``. The starting utilization of 57.3% (run 38) is such an item.
+  ``signoff/pending``. The starting utilization, above 54 +-2 in the outline fixed at freeze, is such an item.
 
 Release 1.3
 -----------

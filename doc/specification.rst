@@ -198,23 +198,20 @@ shows that the hold-out alone does not prevent a second send on one credit. A cr
 credit use of one counter in one cycle are merged arithmetically.
 
 Transmit credits belong to a HopID, because the switch keeps them over a disable, an enable or a move of
-the HopID to another ring. The credit unit (``hia_ring_mgr_credit``) holds ``RINGS`` records, each with a
-HopID, a valid bit, an 8-bit count and an OPEN bit, and every transmit ring points to one record by a 4-bit
-index. Records are cleared only by reset. A credit on ``sw_tx_crd_valid`` and ``sw_tx_crd_hopid`` is registered,
-compared with the HopID of every valid record in the next cycle, and counted in the cycle after. It is dropped
-into TX_CRD_DROP only when no record holds its HopID or the count is 255. Takes, restores and the send side's
-updates of OPEN reach the record through the ring's index.
+the HopID to another ring. The HopID unit (``hia_ring_mgr_hops``) holds ``RINGS`` + 1 records in each direction,
+each a valid bit and a HopID, cleared only by reset, so the records of a direction never change owner. At step 2
+of every APB access the HopID of the addressed ring is compared with the valid records of its direction, and the
+first blank record is found. A write that sets ENABLE fails when neither is found. When the enable commits, a
+HopID without a record is written into the blank one, and the index of the ring's record goes with the enable
+pulse. The records are written only there, so no two records of a direction hold one HopID.
 
-An enable of a transmit ring starts a walk over the records, one record a cycle, that links the ring to the
-record of its HopID. Without one, the walk takes the first record that has never held a HopID. Once every record
-holds one, it takes the first idle record (no credits, no open frame, and no enabled or busy ring linked to it),
-else the ring's previous record, else the first record that no enabled or busy ring uses, and makes it a record
-of the new HopID with count 0. Credits of the old HopID, also those still on their way back, and its open frame
-are then lost, not counted in TX_CRD_DROP. Credits for the new HopID that arrive during the walk are kept in a
-side counter and become the record's first count, so none is lost or counted twice. The walk takes at most
-``RINGS`` + 3 cycles, well under the time between two APB writes, and the ring sends nothing until it is
-linked. Enables that meet a walk wait for it. A returned credit is refused only where the count has no room
-after the take and the restore of the same cycle, so a credit and a take at 255 leave the count at 255.
+The credit unit (``hia_ring_mgr_credit``) keeps an 8-bit count and an OPEN bit for each transmit record, and
+every transmit ring points to its record by an index, loaded at the ring's enable and kept after a disable.
+A credit on ``sw_tx_crd_valid`` and ``sw_tx_crd_hopid`` is registered, compared with the HopID of every valid
+transmit record in the next cycle, and counted in the cycle after. It is dropped into TX_CRD_DROP only when no
+record holds its HopID or the count is 255. Takes, restores and the send side's updates of OPEN reach the record
+through the ring's index. A returned credit is refused only where the count has no room after the take and the
+restore of the same cycle, so a credit and a take at 255 leave the count at 255.
 
 The ring manager also owns the writeback engine. The transmit segmenter and the receive path hand it a ring, a
 status word and the descriptor's IRQ flag. It reads the ring's base from the memory, writes the status to
@@ -283,14 +280,9 @@ words), bank ring[3] and word {ring[2:0], beat}. A staged packet keeps the HopID
 is returned under that HopID.
 
 Every receive credit that the block has granted stays with the switch, held or spent on a packet whose credit
-comes back, so the block grants at most one per HopID. The grant unit (``hia_rx_grant``) keeps ``RINGS`` records
-of a valid bit and a HopID, one place per ring, cleared only by reset. An enable compares its HopID with every
-record in the cycle after the enable pulse. A hit sends no credit, and the hit record moves to the enabling
-ring's place while that place's record moves to where the hit was. A miss sends one credit and writes the HopID
-into the ring's place, and the place's old record moves to the lowest free place, or is dropped when every place
-holds one. The HopID of an enabled ring therefore always sits in that ring's place, and only a HopID that no
-enabled ring holds can be dropped. The credit leaves five cycles after the enable, and the ring reads busy until
-then.
+comes back, so the block grants at most one per HopID. The ring manager sends the receive path a grant pulse for
+an enable that made its HopID's record (above), two cycles after the enable commits, and the receive path returns
+that credit under the ring's HopID.
 
 The drain engine picks round robin among the rings that hold a complete packet and a descriptor, so a ring
 without a descriptor holds back only its own staging and credit. It reads staging, aligns to the buffer's byte
@@ -473,8 +465,8 @@ The tests added for release 1.1 (Bluestem-HIA verification, section Mutants) pas
 release 1.1 carries no RTL change.
 
 After release 1.3 the RTL changed for four faults found at the ports and three that the review of their mend
-showed (Bluestem-HIA design review, rows D14 to D17 and R6 to R8): the transmit credit records, the receive
-grant records, the closing packet of a frame cut short and a receive writeback queue of eight. The outline
+showed (Bluestem-HIA design review, rows D14 to D20 and R6 to R8): the HopID records with the transmit credit
+counts, the closing packet of a frame cut short and a receive writeback queue of eight. The outline
 stayed as fixed at freeze, so the starting utilization of the new scan netlist is above the plan's 54%
 (section Floorplan).
 

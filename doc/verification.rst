@@ -76,8 +76,8 @@ holds a credit for the HopID, except for packets that a run marks as sent withou
 127:32 and bit 27, and the unused lanes of the last beat, carry random values that the block must ignore.
 The HEC is always valid. Some runs leave gaps before headers and between beats, and ``sw_rx_last`` is
 random while ``sw_rx_valid`` is low, as is ``sw_tx_crd_hopid`` while ``sw_tx_crd_valid`` is low. Credits
-returned on ``sw_rx_crd_*`` are counted per HopID. When a receive ring goes idle after a disable, the switch
-forgets the credits it holds for that HopID, because the enable that follows grants a new one.
+returned on ``sw_rx_crd_*`` are counted per HopID. The switch keeps the credits it holds over a disable and an
+enable, and the bench expects one receive credit per HopID, at the first enable with it after ``rst_n``.
 
 On the transmit stream the model checks the header (bits 127:32 and 27 zero, HEC), the number of payload
 beats, ``sw_tx_last``, that valid stays high from header to last beat and that a beat does not change while
@@ -230,8 +230,8 @@ Not covered
 * Counter saturation at 0xFFFF, which takes 65,535 events.
 * Duration of the APB wait states. Only the outcome of each access is checked.
 * ``RINGS`` below 16 is supported by reading CONFIG, but only the default was simulated.
-* Transmit and receive credit records when every record is in use, and a HopID moved to a ring while the
-  ring that held it is still busy. The second testbench covers the moves of a HopID between idle rings.
+* A HopID moved to a ring while the ring that held it is still busy, which the interface forbids. The second
+  testbench covers the moves of a HopID between idle rings and the records when all are in use.
 * Faults that the ports cannot show: a descriptor loaded into the buffer state of a stopped receive ring,
   and a descriptor queue entry written during a reset or in the cycle after a single-edge reset. Both are
   written again before they are used. The section Mutants gives the argument.
@@ -240,8 +240,7 @@ Mutants
 -------
 
 The mutation check of the sign-off injects faults into the RTL and runs this testbench on each. It needs
-every run to pass on the unmodified RTL, so it has not run since the credit records went in (section Second
-testbench), and the results below are those of release 1.3's RTL. The table
+every run to pass on the unmodified RTL. The table
 lists the three faults that the runs left alive up to release 1.0, with the run that now reaches each. The
 sign-off's own result for each is that of run 20 in the runs table. Every case was reproduced on a copy of the RTL with exactly that
 fault, and a copy of the unmodified RTL with a display on the fault's condition shows how often a run reaches
@@ -302,11 +301,8 @@ with slow AXI responses. It instantiates the same top, reads the ring count from
 ``hia_tb``. It keeps the same rules as the sign-off bench, and its reference is the behaviour stated in each check, not
 ``hia_ref``.
 
-``hia_tb`` and ``hia_ref`` are locked, and three of their runs state the earlier rules. Their switch forgets the
-receive credit of a ring's HopID when the ring reads IDLE and waits for a new one at the next enable, and their
-model expects no closing packet. The runs ``registers``, ``errors`` and ``disable`` therefore fail on the present
-RTL, at their first re-enabled receive ring or first closing packet, and they stand in the sign-off's pending
-list with the coverage and mutant checks, which need every run to pass.
+``hia_tb`` and ``hia_ref`` are locked. They keep the same credit and frame rules: the switch keeps its credits
+over a disable and an enable, and the model expects the closing packets of frames cut short.
 
 ================================ ========================================================================
 File                             Contents
@@ -385,18 +381,32 @@ short_frames_both             Every ring in both directions, L of 96. Transmit a
                               1,224 each way and fails if either is above 18.1. Each window must lie within
                               the other direction's traffic. Frames, writebacks, CREDIT and RX_OVERRUN are
                               checked as in the two runs above.
+hop_limit_tx                  One transmit ring enabled with ``RINGS`` + 1 HopIDs in turn, each given 3
+                              credits and disabled. An enable with one more HopID must fail with PSLVERR
+                              and leave ENABLE 0, and a credit under it is dropped into TX_CRD_DROP. The
+                              ring enabled again with the last HopID reads CREDIT 3 and sends a 100-byte
+                              frame on those credits.
+hop_limit_cut                 A 2000-byte frame cut by a disable after two packets under HopID h, every
+                              other record filled, and an enable with a new HopID refused. A ring enabled
+                              with h then sends the closing packet before both packets of its 300-byte
+                              frame, and the cut frame is not written back.
+hop_limit_rx                  One receive ring enabled with ``RINGS`` + 1 HopIDs in turn, one credit each.
+                              An enable with one more HopID must fail and grant nothing, and the ring
+                              enabled again with the last HopID grants no second credit. Two 256-byte
+                              frames sent back to back on the switch's credit arrive whole, with
+                              RX_OVERRUN 0, and the credits granted total ``RINGS`` + 3.
 ============================= =============================================================================
 
 The bound of short_frames_both follows from the interface, section Throughput: a 256-byte frame needs 18 beats
 on each AXI channel with both directions busy. A window of 1,000 packets can read up to about 0.09 above 18,
 because its two ends fall anywhere within a frame period.
 
-Every level's sign-off lists the seven runs (``+test=rx_credits``, ``+test=tx_credits``, ``+test=cut_frames``,
-``+test=slow_writes +latency=60``, ``+test=slow_writes +latency=96``, ``+test=slow_reads +latency=96`` and
-``+test=short_frames_both``) as an extra bench, which it runs only inside its coverage and mutant checks. Those
-checks stay open while three locked runs fail, so CI and ``make signoff`` also run the seven by themselves:
-``make bench-extra`` builds the testbench in ``build/bench_extra`` and runs them, at 943 ps and again at
-833 ps, and ``make hia16-bench-extra`` at sixteen rings. ``make bench-extra-four-state`` repeats them in the
+Every level's sign-off lists the ten runs (``+test=rx_credits``, ``+test=tx_credits``, ``+test=cut_frames``,
+``+test=slow_writes +latency=60``, ``+test=slow_writes +latency=96``, ``+test=slow_reads +latency=96``,
+``+test=short_frames_both``, ``+test=hop_limit_tx``, ``+test=hop_limit_cut`` and ``+test=hop_limit_rx``) as an
+extra bench, which it runs only inside its coverage and mutant checks. CI and ``make signoff`` also run them by
+themselves: ``make bench-extra`` builds the testbench in ``build/bench_extra`` and runs them, at 943 ps and again
+at 833 ps, and ``make hia16-bench-extra`` at sixteen rings. ``make bench-extra-four-state`` repeats them in the
 four-state simulator. A run stops at its first failure, and ``+keep_going`` lets it go on to show the later
 checks.
 
@@ -414,6 +424,12 @@ cut_frames                  transmit packet 1 on HopID 0x301 has Length 256 and 
 slow_writes +latency=60     22.00 cycles per packet
 slow_writes +latency=96     31.00 cycles per packet
 =========================== ===============================================================================
+
+The three hop_limit runs fail on the RTL before the HopID records (``d4a0608``), at 12 and at 16 rings, at the
+enable that must be refused (transmit ring 1, transmit ring 0 and receive ring 0 "enabled ... while all 13
+records hold other HopIDs, expected PSLVERR", 17 records at 16 rings). With ``+keep_going`` they go on to the
+faults themselves: CREDIT 0 and no frame, a 256-byte packet in place of the closing packet, and two receive
+credits held under one HopID with RX_OVERRUN 1.
 
 The checks that the earlier rules share pass on release 1.3: frames in both directions, transmit credits
 without a disable, a failed read in a frame's first packet, and 17.00 cycles per packet with responses
