@@ -292,14 +292,60 @@ The sign-off of ``hia16`` draws its mutants from the RTL copy at 16 rings, and t
 (run 30): its mutant 16 is the change of mutant 15 above, on the ``run`` bit of receive ring 2, and its mutant
 107 is the reset condition of the descriptor queue's writes. 29 of 30 and 19 of 20 are caught, as in ``hia``.
 
+The mutation check on the RTL with the HopID records (run 40, every level) caught 90% of the faults drawn from
+all the logic and 90% of those in control logic, and left five alive: 10, 16, 19, 93 and 109 in its numbering.
+Three of them are in the table below. After run 40 the second testbench got two runs for them, written from the
+interface's rules on a disable and applied to every ring, so the sign-off's mutant check has not yet run with
+them. The first two faults were reproduced on a copy of the 12-ring RTL with exactly that change. The third was
+not simulated, for the reason given below.
+
+=========================== ================ =======================================================
+Fault                       Run              Result
+=========================== ================ =======================================================
+``hia_tx_plan.v`` line 159  cut_each_ring    caught: ``transmit packet 2 on HopID 574 has Length
+                                             256 and PDF 6, expected the closing packet (Length 1,
+                                             PDF d)`` (cycle 6257)
+``hia_rx_desc.v`` line 133  rx_disable_fetch alive (mutant 15), case reached 4 times
+``hia_prefetch.v`` line 280 \-               alive (mutant 107), no port can show it
+=========================== ================ =======================================================
+
+The first fault holds bit 5 of ``fresh_q & ~(go ? ring_hot : 0)`` at 0, so transmit ring 5 forgets a fresh
+enable one cycle after it. In cut_each_ring ring 5 is enabled with the HopID of ring 4, whose 1000-byte frame
+was cut after two packets, and sends its own frame without the closing packet. The unmodified RTL sends the
+closing packet on each of the 12 rings in turn, and on each of the 16 at ``hia16``.
+
+The second fault is mutant 15 above, ``run[g]`` stuck at 1 for receive ring 2. rx_disable_fetch steps the read
+latency under each ring's disables, and a copy of the unmodified RTL with a display on the fault's condition
+shows a descriptor arriving at a stopped ring 45 times in the 12-ring run, 3 to 5 times on every ring and 4
+times on ring 2. The run checks what the interface states there, and the fault changes none of it, for the
+reason given above. The disable of a ring whose fetch waits 600 cycles alone never reaches the case, because
+the fetch's data are dropped before they leave the descriptor queue.
+
+The third fault is mutant 107 above, the reset of ``write_q`` removed, and needs no new run. ``write_q`` is
+the write enable of the two descriptor queue memories and drives nothing else. Without its reset it keeps the
+value that the read data valid had before the reset, so the queue can be written in the cycles of the reset
+and in the first cycle after it. After the reset every ring's count of fetched descriptors is 0 and the read
+enable is low, so no entry can be read until a fetch issued after the reset has written it. That fetch needs a
+ring programmed and enabled over APB, which takes many cycles after the release, so every stray write comes
+before the first real one to the same entry. No output, cycle count or order at the ports can differ.
+
+Survivor 19 holds ``fresh`` at 1 in ``make & fresh`` of the HopID unit, so an enable whose HopID already has a
+record writes the same HopID and valid bit into that record again. The record's contents do not change, and no
+other state reads the write, so no port can show it.
+
+Survivor 93 inverts the HopID unit's ``record_rx``, the direction of the record that an enable makes. A copy of
+the RTL with ``record_rx <= ~look_rx`` fails all twelve locked runs and the ten runs that the second testbench
+had then (the credits run, for example, reports ``0 packets sent on one credit``), yet the sign-off reports it
+alive. The cause of the difference is not known.
+
 Second testbench
 ----------------
 
 ``hia_tb_extra`` checks the interface's rules on credits kept over a disable and an enable and over a HopID
-moved to another ring, on frames cut short by a failed read or a disable, and on throughput of 256-byte frames
-with slow AXI responses. It instantiates the same top, reads the ring count from CONFIG and shares no code with
-``hia_tb``. It keeps the same rules as the sign-off bench, and its reference is the behaviour stated in each check, not
-``hia_ref``.
+moved to another ring, on frames cut short by a failed read or a disable, on descriptors dropped at a disable,
+and on throughput of 256-byte frames with slow AXI responses. It instantiates the same top, reads the ring
+count from CONFIG and shares no code with ``hia_tb``. It keeps the same rules as the sign-off bench, and its
+reference is the behaviour stated in each check, not ``hia_ref``.
 
 ``hia_tb`` and ``hia_ref`` are locked. They keep the same credit and frame rules: the switch keeps its credits
 over a disable and an enable, and the model expects the closing packets of frames cut short.
@@ -319,8 +365,9 @@ The memory model answers every read burst exactly L cycles after its AR handshak
 response exactly L cycles after the last W beat of its burst. It holds ARREADY low in any cycle whose
 handshake would start a burst while the read data channel is still busy, so the latency is never
 stretched. AWREADY and WREADY are always high, and W beats may arrive ahead of their AW request. L is 12
-cycles, except in the slow_writes and slow_reads runs, which take it from ``+latency``, and in
-short_frames_both, where it is 96. Frame reads inside one address range answer SLVERR. A throughput run fails
+cycles, except in the slow_writes and slow_reads runs, which take it from ``+latency``, in
+short_frames_both, where it is 96, and in rx_disable_fetch, which steps it from 2 to 40 cycles and sets 600
+for one disable of each ring. Frame reads inside one address range answer SLVERR. A throughput run fails
 if the model had to answer any request later than L.
 
 The switch model keeps the receive credits it holds per HopID, also over a disable, and sends a packet only
@@ -395,15 +442,32 @@ hop_limit_rx                  One receive ring enabled with ``RINGS`` + 1 HopIDs
                               enabled again with the last HopID grants no second credit. Two 256-byte
                               frames sent back to back on the switch's credit arrive whole, with
                               RX_OVERRUN 0, and the credits granted total ``RINGS`` + 3.
+cut_each_ring                 Every transmit ring in turn sends two packets of a 1000-byte frame on two
+                              credits and is disabled. The next ring (ring 0 after the last) is enabled
+                              with the same HopID and EOF_PDF and must send the closing packet before both
+                              packets of its 300-byte frame, and then read CREDIT 2. The cut frame is not
+                              written back. Each ring's own first frame, under a HopID with no open frame,
+                              must start without a closing packet.
+rx_disable_fetch              Every receive ring in turn is disabled 39 times just after the AR of
+                              descriptor 0, with the read latency stepped from 2 to 40 cycles so that the
+                              disable meets the descriptor at each point of its way into the ring, and
+                              enabled again each time. It is then disabled once the AR of descriptors 0
+                              and 1 is out, with read responses after 600 cycles. No dropped descriptor
+                              may be written back, and no dropped buffer read or written. After the next
+                              enable HEAD reads 0 and a 300-byte frame must land in the buffer of
+                              descriptor 0 as posted after that enable. The ring is then disabled with
+                              descriptors 1 to 4 fetched ahead and enabled again, and a 200-byte frame
+                              must land in the new descriptor 0, while descriptors 1 to 4 keep status 0.
 ============================= =============================================================================
 
 The bound of short_frames_both follows from the interface, section Throughput: a 256-byte frame needs 18 beats
 on each AXI channel with both directions busy. A window of 1,000 packets can read up to about 0.09 above 18,
 because its two ends fall anywhere within a frame period.
 
-Every level's sign-off lists the ten runs (``+test=rx_credits``, ``+test=tx_credits``, ``+test=cut_frames``,
+Every level's sign-off lists the twelve runs (``+test=rx_credits``, ``+test=tx_credits``, ``+test=cut_frames``,
 ``+test=slow_writes +latency=60``, ``+test=slow_writes +latency=96``, ``+test=slow_reads +latency=96``,
-``+test=short_frames_both``, ``+test=hop_limit_tx``, ``+test=hop_limit_cut`` and ``+test=hop_limit_rx``) as an
+``+test=short_frames_both``, ``+test=hop_limit_tx``, ``+test=hop_limit_cut``, ``+test=hop_limit_rx``,
+``+test=cut_each_ring`` and ``+test=rx_disable_fetch``) as an
 extra bench, which it runs only inside its coverage and mutant checks. CI and ``make signoff`` also run them by
 themselves: ``make bench-extra`` builds the testbench in ``build/bench_extra`` and runs them, at 943 ps and again
 at 833 ps, and ``make hia16-bench-extra`` at sixteen rings. ``make bench-extra-four-state`` repeats them in the

@@ -567,6 +567,45 @@ module hia_tb_extra;
                      count));
   endtask
 
+  // memory bursts at the port, to tell which buffers were touched
+  bit [47:0] burst_lo[$];
+  bit [47:0] burst_hi[$];
+
+  always @(posedge clk)
+    if (rst_n) begin
+      if (axi_awvalid === 1'b1 && axi_awready === 1'b1) begin
+        burst_lo.push_back(axi_awaddr);
+        burst_hi.push_back(axi_awaddr + 48'(16 * (axi_awlen + 1)));
+      end
+      if (axi_arvalid === 1'b1 && axi_arready === 1'b1) begin
+        burst_lo.push_back(axi_araddr);
+        burst_hi.push_back(axi_araddr + 48'(16 * (axi_arlen + 1)));
+      end
+    end
+
+  function automatic bit touched(bit [47:0] addr, int len);
+    foreach (burst_lo[i])
+      if (burst_lo[i] < addr + 48'(len) && burst_hi[i] > addr)
+        return 1;
+    return 0;
+  endfunction
+
+  // a burst at addr among those from index first on
+  task automatic wait_burst(bit [47:0] addr, int first, int limit, string what);
+    longint start;
+    start = cycle;
+    forever begin
+      for (int i = first; i < burst_lo.size(); i++)
+        if (burst_lo[i] <= addr && burst_hi[i] > addr)
+          return;
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: no burst at %012h within %0d cycles", what, addr, limit));
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
   // transmit packets
 
   task automatic wait_tx(int h, int count, int limit);
@@ -1333,6 +1372,141 @@ module hia_tb_extra;
     final_checks(0, 0, 0);
   endtask
 
+  // a frame cut on every transmit ring, its HopID then moved to the next ring
+
+  task automatic test_cut_each_ring();
+    bit [10:0] h;
+    bit [47:0] a;
+    bit [47:0] b;
+    int next;
+    for (int n = 0; n < rings; n++) begin
+      h = 11'h500 + 11'(29 * n);
+      next = (n + 1) % rings;
+
+      // two packets of a 1000-byte frame, then a disable
+      program_ring(0, n, h, 4'h3, 4'hd, 2);
+      enable_ring(0, n);
+      tx_auto[h] = 0;
+      grant(h, 2);
+      a = tx_frame(1000, 0);
+      post_tx(n, '{a}, '{1000});
+      wait_tx(h, 2, 3000);
+      wait_cycles(200);
+      expect_tx_count(h, 2, $sformatf("1000-byte frame of transmit ring %0d on two credits", n));
+      check_packet(h, 0, 4'h3, a, 256);
+      check_packet(h, 1, 4'h3, a + 256, 256);
+      disable_ring(0, n);
+      wait_idle(0, n);
+      if (writebacks.exists(desc_addr(0, n, 0)))
+        fail($sformatf("cut frame of transmit ring %0d written back", n));
+
+      // the next ring takes the HopID with the same EOF_PDF and owes the closing packet
+      program_ring(0, next, h, 4'h6, 4'hd, 2);
+      enable_ring(0, next);
+      check_credit(next, 0, $sformatf("enabled with the HopID of transmit ring %0d", n));
+      tx_auto[h] = 1;
+      grant(h, tx_kept[h]);
+      tx_kept[h] = 0;
+      b = tx_frame(300, 0);
+      post_tx(next, '{b}, '{300});
+      check_writeback(0, next, 0, 0, 1, 300);
+      wait_cycles(100);
+      check_closing(h, 2, 4'hd);
+      check_packet(h, 3, 4'h6, b, 256);
+      check_packet(h, 4, 4'hd, b + 256, 44);
+      expect_tx_count(h, 5, $sformatf("300-byte frame of transmit ring %0d after the cut one", next));
+      wait_returns(200);
+      check_credit(next, 2, "after its frame");
+      disable_ring(0, next);
+      wait_idle(0, next);
+    end
+    final_checks(0, 0, 0);
+  endtask
+
+  // every receive ring disabled with descriptors on their way in
+
+  task automatic test_rx_disable_fetch();
+    bit [10:0] h;
+    bit [47:0] dropped [$];
+    byte unsigned f[$];
+    longint asked;
+    int first;
+    for (int n = 0; n < rings; n++) begin
+      h = 11'h180 + 11'(31 * n);
+      program_ring(1, n, h, 4'h3, 4'hb, 2);
+      enable_ring(1, n);
+      wait_held(h, 300, $sformatf("receive ring %0d enabled", n));
+      dropped.delete();
+
+      // disables swept across the arrival of descriptor 0, one cycle of read latency at a time
+      for (int step = 2; step <= 40; step++) begin
+        read_latency = step;
+        first = burst_lo.size();
+        post_rx(n, 1, 512);
+        dropped.push_back(rx_buffer[n][0]);
+        wait_burst(desc_addr(1, n, 0), first, 300, $sformatf("fetch of receive ring %0d", n));
+        disable_ring(1, n);
+        wait_idle(1, n);
+        enable_ring(1, n);
+      end
+      read_latency = 12;
+      if (writebacks.exists(desc_addr(1, n, 0)))
+        fail($sformatf("receive ring %0d descriptor 0 written back in the disables", n));
+
+      // disable once the fetch of descriptors 0 and 1 is out, long before its data returns
+      read_latency = 600;
+      first = burst_lo.size();
+      post_rx(n, 2, 512);
+      dropped.push_back(rx_buffer[n][0]);
+      dropped.push_back(rx_buffer[n][1]);
+      wait_burst(desc_addr(1, n, 0), first, 300, $sformatf("fetch of receive ring %0d", n));
+      asked = cycle;
+      disable_ring(1, n);
+      if (cycle - asked >= read_latency)
+        fail($sformatf("disable of receive ring %0d took %0d cycles, so its fetch had returned", n,
+                       cycle - asked));
+      wait_idle(1, n);
+      read_latency = 12;
+      for (int k = 0; k < 2; k++)
+        if (writebacks.exists(desc_addr(1, n, k)))
+          fail($sformatf("receive ring %0d descriptor %0d written back after it was dropped", n, k));
+
+      // descriptor 0 again with a buffer posted after the enable
+      enable_ring(1, n);
+      wait_head(1, n, 0, 100);
+      post_rx(n, 2, 512);
+      random_bytes(f, 300);
+      send_frame(h, 4'h3, 4'hb, f);
+      check_rx_frame(n, 0, f);
+      wait_head(1, n, 1, 300);
+
+      // descriptors already fetched at the disable
+      post_rx(n, 3, 512);
+      wait_cycles(300);
+      for (int k = 1; k < 5; k++)
+        dropped.push_back(rx_buffer[n][k]);
+      disable_ring(1, n);
+      wait_idle(1, n);
+      enable_ring(1, n);
+      wait_head(1, n, 0, 100);
+      post_rx(n, 1, 512);
+      random_bytes(f, 200);
+      send_frame(h, 4'h3, 4'hb, f);
+      check_rx_frame(n, 0, f);
+      wait_head(1, n, 1, 300);
+      for (int k = 1; k < 5; k++)
+        if (status_of(1, n, k) != 0)
+          fail($sformatf("receive ring %0d descriptor %0d has status %08h, dropped at a disable", n, k,
+                         status_of(1, n, k)));
+      foreach (dropped[i])
+        if (touched(dropped[i], 512))
+          fail($sformatf("receive ring %0d buffer at %012h of a dropped descriptor was read or written", n,
+                         dropped[i]));
+      expect_held(h, 1, $sformatf("receive ring %0d after its frames", n));
+    end
+    final_checks(0, 0, 0);
+  endtask
+
   // receive alone with slow write responses
 
   task automatic test_slow_writes();
@@ -1574,6 +1748,14 @@ module hia_tb_extra;
       "hop_limit_tx": test_hop_limit_tx();
       "hop_limit_cut": test_hop_limit_cut();
       "hop_limit_rx": test_hop_limit_rx();
+      "cut_each_ring": begin
+        watchdog_cycles = 150000;
+        test_cut_each_ring();
+      end
+      "rx_disable_fetch": begin
+        watchdog_cycles = 500000;
+        test_rx_disable_fetch();
+      end
       "slow_writes": begin
         watchdog_cycles = 40000;
         test_slow_writes();
