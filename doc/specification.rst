@@ -52,9 +52,9 @@ block is 57,882 cells. No function was removed
 and no logic was added to reach a size. The columns of ``hia16`` are the first synthesis of the sixteen-ring
 derivative (section Sixteen-ring derivative hia16, run 29 in the runs table), counted the same way.
 
-The RTL changed after release 1.3 (section RTL freeze). Its synthesis at 12 rings gives 61,056 cells and 19,608
-flip-flops (run 38), 3,174 cells more than at freeze, mostly in the ring manager's transmit credit records and
-the receive path's grant records.
+The RTL changed after release 1.3 (section RTL freeze). Its synthesis at 12 rings gives 59,897 cells and 19,567
+flip-flops (run 40), 2,015 cells more than at freeze, mostly in the ring manager's HopID records and transmit
+credit counts.
 
 ====================== ======= ========== ========== ====== ======= ========== ========== ======
 \                      ``hia``, 12 rings                    ``hia16``, 16 rings
@@ -391,7 +391,7 @@ which at 54% need 24,415 um2. The outline is fixed from that figure in the floor
 220.86 x 110.43 um (24,390 um2, 54.1% at the floorplan), and a die of 223.02 x 111.51 um with margins of 1.08 um
 at the sides and 0.54 um at top and bottom. This die, 24,869 um2, is the specification's outline: its limits
 hold the die area between 24,860 and 24,870 um2 as a goal of every sign-off run. The RTL changed after release
-1.3 in this outline, and its scan netlist fills 57.3% of the core at global placement (run 38), outside the
+1.3 in this outline, and its scan netlist fills 57.0% of the core at global placement (run 40), outside the
 floorplan check's band of 54 +-2. The miss stands in the pending list, and the layouts close at it.
 
 The memories stand in two rows of four 128x64 columns in the east half, the transmit buffer and prefetcher pairs
@@ -709,7 +709,7 @@ Results
 
 The speed grade's first whole sign-off (run 26 in the runs table) passed every check but the record, which
 needed its first recorded run. The table gives that layout of the frozen RTL. The layout of the RTL changed after
-release 1.3 is run 38's, whose figures are in the README and in the run's record. Timing is at SS for setup and FF for hold with 5% derates, the clock uncertainty
+release 1.3 is run 40's, whose figures are in the README and in the run's record. Timing is at SS for setup and FF for hold with 5% derates, the clock uncertainty
 and parasitics extracted by the updated kit's rules.
 
 ================================= ================ ================ ====================================
@@ -872,7 +872,7 @@ Results
 ~~~~~~~
 
 ``hia16`` was signed off in release 1.3, and the table below gives that layout. The layout of the RTL changed
-after release 1.3 is run 38's, which is not signed off, and its figures are in the README and in the run's
+after release 1.3 is run 40's, which is not signed off, and its figures are in the README and in the run's
 record. The first whole sign-offs (runs 30 and 32 in the runs table) passed every check but the record, which
 needed a recorded run. The recorded run 35 signed off the layout with the port registers' hold
 target, rebuilt byte for byte from run 31, with every check passing, and its figures, equal to run 32's, are

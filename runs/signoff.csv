@@ -5,73 +5,73 @@ hia,bench_short_frame_rx_packet_cycles,17.87
 hia,bench_short_frame_tx_packet_cycles,18.02
 hia,bench_tx_one_credit_packet_cycles,16.22
 hia,bench_tx_packet_cycles,16.27
-hia,cell_area_um2,12258.2
+hia,cell_area_um2,12169.3
 hia,core_area_um2,24389.6
 hia,die_area_um2,24869
 hia,excepted_endpoints,375
 hia,exceptions,14
-hia,hold_slack_ns,0.000331
+hia,hold_slack_ns,0.004817
 hia,max_delays_ns,15.943
 hia,period_ns,0.943
-hia,power_mw,108.708
-hia,setup_slack_ns,0.082382
-hia,synth_cells,61056
-hia,timed_endpoints,81067
-hia,wire_length_um,470303
+hia,power_mw,108.658
+hia,setup_slack_ns,0.061591
+hia,synth_cells,59897
+hia,timed_endpoints,80905
+hia,wire_length_um,465840
 hia16,bench_rx_packet_cycles,16.21
 hia16,bench_short_frame_packet_cycles,17.95
 hia16,bench_short_frame_rx_packet_cycles,17.73
 hia16,bench_short_frame_tx_packet_cycles,17.95
 hia16,bench_tx_one_credit_packet_cycles,16.33
 hia16,bench_tx_packet_cycles,16.35
-hia16,cell_area_um2,14695.6
+hia16,cell_area_um2,14478.4
 hia16,core_area_um2,27970.9
 hia16,die_area_um2,28484.1
-hia16,excepted_endpoints,373
+hia16,excepted_endpoints,8541
 hia16,exceptions,14
-hia16,hold_slack_ns,0.009893
+hia16,hold_slack_ns,0.010369
 hia16,max_delays_ns,15.943
 hia16,period_ns,0.943
-hia16,power_mw,112.096
-hia16,setup_slack_ns,0.101341
-hia16,synth_cells,68351
-hia16,timed_endpoints,93914
-hia16,wire_length_um,559520
+hia16,power_mw,111.937
+hia16,setup_slack_ns,0.060186
+hia16,synth_cells,67177
+hia16,timed_endpoints,93792
+hia16,wire_length_um,555501
 hia_eco,bench_rx_packet_cycles,16.32
 hia_eco,bench_short_frame_packet_cycles,18.02
 hia_eco,bench_short_frame_rx_packet_cycles,17.87
 hia_eco,bench_short_frame_tx_packet_cycles,18.02
 hia_eco,bench_tx_one_credit_packet_cycles,16.22
 hia_eco,bench_tx_packet_cycles,16.27
-hia_eco,cell_area_um2,12549.2
+hia_eco,cell_area_um2,12442.3
 hia_eco,core_area_um2,24389.6
 hia_eco,die_area_um2,24869
 hia_eco,excepted_endpoints,375
 hia_eco,exceptions,14
-hia_eco,hold_slack_ns,0.010183
+hia_eco,hold_slack_ns,0.0091
 hia_eco,max_delays_ns,15.943
 hia_eco,period_ns,0.943
-hia_eco,power_mw,109.637
-hia_eco,setup_slack_ns,0.069784
-hia_eco,synth_cells,71347
-hia_eco,timed_endpoints,81067
-hia_eco,wire_length_um,476577
+hia_eco,power_mw,109.589
+hia_eco,setup_slack_ns,0.048962
+hia_eco,synth_cells,70493
+hia_eco,timed_endpoints,80905
+hia_eco,wire_length_um,472810
 hia_fast,bench_rx_packet_cycles,16.27
 hia_fast,bench_short_frame_packet_cycles,18
 hia_fast,bench_short_frame_rx_packet_cycles,17.87
 hia_fast,bench_short_frame_tx_packet_cycles,18
 hia_fast,bench_tx_one_credit_packet_cycles,16.24
 hia_fast,bench_tx_packet_cycles,16.36
-hia_fast,cell_area_um2,12471.3
+hia_fast,cell_area_um2,12454.2
 hia_fast,core_area_um2,24389.6
 hia_fast,die_area_um2,24869
 hia_fast,excepted_endpoints,373
 hia_fast,exceptions,14
-hia_fast,hold_slack_ns,0.009663
+hia_fast,hold_slack_ns,0.010692
 hia_fast,max_delays_ns,15.833
 hia_fast,period_ns,0.833
-hia_fast,power_mw,120.803
-hia_fast,setup_slack_ns,0.038977
-hia_fast,synth_cells,58032
-hia_fast,timed_endpoints,81066
-hia_fast,wire_length_um,473037
+hia_fast,power_mw,120.877
+hia_fast,setup_slack_ns,0.047025
+hia_fast,synth_cells,57480
+hia_fast,timed_endpoints,80904
+hia_fast,wire_length_um,468808
