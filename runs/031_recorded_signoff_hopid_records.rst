@@ -52,7 +52,7 @@ Power on the workload, TT 108.7 mW    109.6 mW    120.9 mW    111.9 mW    sign-o
 The mutant check left five faults alive at the 12-ring levels (10, 16, 19, 93 and 109 in its numbering) and
 three at ``hia16``. The verification document, section Mutants, gives each and the two runs of the second
 testbench that followed; those runs came after this commit and were not in the sign-off's lists. Survivor 93,
-the inverted direction bit of a new HopID record, fails every run when made by hand on a copy of the RTL, and
+the inverted direction bit of a new HopID record, fails every locked run when applied to a copy of the RTL, and
 why the sign-off finds it alive is not known.
 
 The sign-off lists of ``6ed88cc`` hold the second testbench's first seven runs; the three ``hop_limit`` runs

@@ -24,9 +24,11 @@ first three every whole-run check passed but `goals`, whose miss stands in `sign
 17 cycles per packet for 256-byte frames in both directions, which the AXI port cannot meet. `hia16` also misses
 its power goal of 94 mW (listed), and fails `crossings`: its synthesis folded the reset synchronizer's scan
 bypass into gates with a redundant term that joins `rst_n` to the registers in functional mode (see Open). The
-locked testbench passes all its runs at every level, and the coverage and mutant checks pass again. The project's floorplan check
-fails on the starting utilization alone, 57.0% on `hia`, which stands in `signoff/pending`. The figures below
-are run 40's. The commits after `6ed88cc` add three runs to the second testbench (`hop_limit_tx`, `hop_limit_cut` and `hop_limit_rx` are in run 40's CI steps but not in its sign-off lists, and `cut_each_ring` and `rx_disable_fetch` came after run 40; all twelve pass at 943 ps, 833 ps and 16 rings), and documents
+locked testbench passes all its runs at every level, and the coverage and mutant checks pass again. The
+project's floorplan check fails on the starting utilization alone, 57.0% on `hia`, which stands in `signoff/pending`. The figures below
+are run 40's. The commits after `6ed88cc` add five runs to the second testbench (`hop_limit_tx`, `hop_limit_cut`,
+`hop_limit_rx`, `cut_each_ring` and `rx_disable_fetch`), which run 40 did not include and which pass at 943 ps,
+833 ps and 16 rings, and documents
 and records, and change no file of the design or the layout. The last signed-off release is 1.3 (`08c751c`,
 runs 35 and 36), before the RTL change; the earlier ones are 1.2 (`54e2c3c`), 1.1 (`525bc97`) and 1.0
 (`da5e210`).
@@ -113,7 +115,7 @@ Open:
   updated kit's levels hold every memory input to 20 ps.
 - The mutant check's survivors in run 40 are listed in the verification document, section Mutants, with the
   tests that followed. The sign-off reports the inverted direction bit of the HopID unit (survivor 93) as alive,
-  while the same change made by hand on a copy of the RTL fails every run; the cause is not known.
+  while the same change applied to a copy of the RTL fails every locked run; the cause is not known.
 - A HopID moved to a ring while the ring that held it is still busy, which the interface forbids, and the
   meeting of a returned credit and a take at a count of 255 are not tested at the ports.
 - The drc check samples 56 of the die's 276 windows (58 of 288 on `hia16`). Windows outside the draws have not
