@@ -1,5 +1,5 @@
 EQ_NETLIST ?= $(BUILD)/synth/hia.v
-EQ_HINTS ?= $(BUILD)/synth/stages
+EQ_HINTS ?= $(BUILD)/synth/hints
 EQ_DIR := $(BUILD)/eqcheck
 EQ_BUDGET_S ?= 3600
 
@@ -37,6 +37,7 @@ eqcheck: $(EQ_NETLIST) $(BUILD)/stamps/rtl.sha
 	   echo "control_rule: off"; \
 	   echo "constants: {scan_en: 0, test_mode: 0}"; \
 	   echo "hints: ['inputs/hints']"; \
+	   sed -n 's/^# the job needs \([a-z_]*\): \(.*\)$$/\1: \2/p' $(EQ_DIR)/inputs/hints/hints.lec; \
 	   echo "threads: $(THREADS)"; \
 	   echo "budget_wall_s: $(EQ_BUDGET_S)"; \
 	   echo "report_json: 'report.json'"; \

@@ -1,6 +1,9 @@
 BENCH_TOP := hia_tb
 BENCH_FILES := tb/hia_ref.sv tb/hia_tb_axi.sv tb/hia_tb_switch.sv tb/hia_tb.sv
-BENCH_CELLS := tb/cells/ICGx2_ASAP7_75t_SL.v
+# models of the library cells that the RTL places; the kit's own models hold the regular-threshold
+# ones, so the netlist simulations take only the others from here
+BENCH_CELLS := $(sort $(wildcard tb/cells/*.v))
+NETLIST_OWN_CELLS := $(filter-out %_ASAP7_75t_R.v,$(BENCH_CELLS))
 BENCH_SOURCES := $(BENCH_CELLS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES)
 BENCH_RUNS := workload one_credit short_frames offsets resets registers errors interrupts credits starve \
               disable prefetch
@@ -137,8 +140,8 @@ test -f $(SCAN_NETLIST) -a -f $(SCAN_CHAIN_FILE) || \
   { echo "$(SCAN_NETLIST) or $(SCAN_CHAIN_FILE) missing, run make detail_place"; exit 1; }; \
 test -n "$(SCAN_KIT_MODELS)" || { echo "no cell models under $(FLOW_HOME)/platforms/asap7"; exit 1; }; \
 python3 tests/scan/scan_chains.py --chains $(SCAN_CHAIN_FILE) --netlist $(SCAN_NETLIST) \
-  --kit-models $(SCAN_KIT_MODELS) --own-models $(BENCH_CELLS) $(2) --out $(1) || exit 1; \
-printf '%s\n' $(SCAN_KIT_MODELS) $(1)/vt_cells.v $(BENCH_CELLS) $(MACRO_MODELS) > $(1)/files.f; \
+  --kit-models $(SCAN_KIT_MODELS) --own-models $(NETLIST_OWN_CELLS) $(2) --out $(1) || exit 1; \
+printf '%s\n' $(SCAN_KIT_MODELS) $(1)/vt_cells.v $(NETLIST_OWN_CELLS) $(MACRO_MODELS) > $(1)/files.f; \
 cat $(1)/netlist.f >> $(1)/files.f; \
 echo tests/scan/scan_shift_tb.sv >> $(1)/files.f; \
 start=$$(date +%s); \

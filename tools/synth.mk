@@ -18,7 +18,7 @@ $(SYNTH_DIR)/hia.v: $(BUILD)/stamps/rtl.sha $(BUILD)/stamps/synth.sha
 	@mkdir -p $(SYNTH_DIR)
 	@echo "gatesyn tools/synth.tcl, log in $(SYNTH_DIR)/synth.log"
 	@exec 9> $(SYNTH_DIR)/lock; flock 9; \
-	rm -rf $(SYNTH_DIR)/stages $@ $(SYNTH_DIR)/counts.txt; \
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $@ $(SYNTH_DIR)/counts.txt; \
 	start=$$(date +%s); \
 	if gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(THREADS) $(RTL_FILES) \
 			> $(SYNTH_DIR)/synth.log 2>&1; then \

@@ -44,6 +44,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
+# Clock gates on enable groups of 8 flops or more, each gate with its test enable on scan_en (by the
+# flow's scan stage). Port registers stay ungated, so that their clock stays near the mean arrival,
+# and so does the APB bridge with its held crossing words.
+set_clock_gating -cells ICGx2_ASAP7_75t_SL -min_bits 8 \
+    -except {u_axi_arb/* u_apb/* u_rx_path/u_input/in_data* u_tx_seg/u_send/sw_data*}
 read_rtl -top hia {*}$rtl_files
 read_sdc -read_dir /opt/signoff constraints/hia_func.sdc
 
@@ -56,4 +61,5 @@ report_checks -path_count 1000 -format end > $out_dir/endpoints.txt
 report_cell_usage > $out_dir/cells.txt
 report_self_check > $out_dir/self_check.txt
 write_register_record $out_dir/registers.tsv
+write_hints $out_dir/hints
 write_netlist -flat -paths $out_dir/hia.v
