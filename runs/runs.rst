@@ -47,6 +47,7 @@ No. Run                               Stage reached  WNS (ps) TNS (ps)  Hold(ps)
 38  four levels, recorded, credits    sign-off       +82.4    0         +0.3     0        0      12,258     029
 39  three layouts, HopID records      route          +55.6    0         +1.1     0        \-     \-         030
 40  four levels, recorded, HopIDs     sign-off       +61.6    0         +4.8     0        0      12,169     031
+41  three layouts, clock gates        route          +55.3    0         +7.2     0        \-     \-         032
 === ================================= ============== ======== ========= ======== ======== ====== ========== ==============
 
 The rows of runs 17 and 18 give the figures of ``hia``; those of ``hia_eco`` in the same runs equal run 15's.
@@ -67,6 +68,8 @@ Run 37's row gives the sign-off's ``slack`` of ``hia_fast``, the tightest level,
 Run 38's row gives ``hia``; the figures of the other levels are in its record.
 Run 39's row gives the flow's final report of ``hia``; those of ``hia_fast`` and ``hia16`` are in its record.
 Run 40's row gives ``hia``; the figures of the other levels are in its record.
+Run 41's row gives the flow's final report of ``hia``, second variant; the other levels and the first variant
+are in its record.
 
 Run 10's slack figures are the flow's own report after routing. Sign-off passed electrical and slack on that
 layout, and the run was stopped during its clocks check, before it printed figures, to start run 11, the whole
