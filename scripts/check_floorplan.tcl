@@ -259,8 +259,10 @@ check macros {
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} {
                 continue
             }
+            # the logic is the standard cells on the macro's nets; another memory that shares an
+            # address or enable net is no logic of this one
             foreach other [$net getITerms] {
-                if {[$other getInst] ne $inst} {
+                if {[$other getInst] ne $inst && ![[[$other getInst] getMaster] isBlock]} {
                     set obox [[$other getInst] getBBox]
                     set sum [expr {$sum + ([$obox xMin] + [$obox xMax]) / 2.0}]
                     incr count
