@@ -136,7 +136,81 @@ close $chain_file
 # nearest leaf. (Runs of six along the chain order spanned up to 190 um of the die at the second
 # level, and their inputs missed the slew limit after routing.)
 set scan_en_net [port_net scan_en]
+
+# The test enable of every clock gate joins the tree: the RTL's gates come on scan_en, through the
+# buffers that placement put on its fanout, and the gates that synthesis added come tied low. Any
+# other wiring of a test enable stops the stage.
+# (Placement buffers scan_en with buffers and pairs of inverters.)
+proc on_scan_en {net scan_en_net} {
+    set inversions 0
+    for {set depth 0} {$depth < 16} {incr depth} {
+        if {$net eq $scan_en_net} {
+            return [expr {$inversions % 2 == 0}]
+        }
+        set driver [net_driver $net]
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName] -> kind]} {
+            return 0
+        }
+        if {$kind eq "INV"} {
+            incr inversions
+        }
+        set net [[lindex [input_iterms [$driver getInst]] 0] getNet]
+    }
+    return 0
+}
 set gate_sinks {}
+set gates_from_rtl 0
+set gates_tied_low 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set se [$inst findITerm SE]
+    set net [$se getNet]
+    set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
+    if {$net ne "NULL" && [on_scan_en $net $scan_en_net]} {
+        incr gates_from_rtl
+    } elseif {$driver ne "" && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+        incr gates_tied_low
+    } else {
+        error "clock gate [$inst getName]: test enable neither on scan_en nor tied low"
+    }
+    lappend gate_sinks [list $se {*}[center $inst]]
+    $se disconnect
+}
+
+# buffers and inverters of scan_en that drive nothing now go, and what else scan_en drives joins the tree too
+proc remove_unloaded {net} {
+    set removed 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set out "NULL"
+        foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal]} {
+                set out [$pin getNet]
+            }
+        }
+        if {$out ne "NULL"} {
+            incr removed [remove_unloaded $out]
+            if {[llength [$out getITerms]] > 1 || [llength [$out getBTerms]] > 0} {
+                continue
+            }
+        }
+        odb::dbInst_destroy $inst
+        if {$out ne "NULL"} {
+            odb::dbNet_destroy $out
+        }
+        incr removed
+    }
+    return $removed
+}
+set removed_buffers [remove_unloaded $scan_en_net]
 foreach iterm [$scan_en_net getITerms] {
     lappend gate_sinks [list $iterm {*}[center [$iterm getInst]]]
     $iterm disconnect
@@ -235,5 +309,6 @@ place_near $root [expr {[$pin_box xMax] + 2 * $db_units}] [$pin_box yMin]
 global_connect
 puts "chains: [llength $chains], lengths: [lmap chain $chains {llength $chain}]"
 puts "scan enable buffers by level from the root: 1 $tree, with [llength $se_sinks] scan cells and [llength $gate_sinks] other loads"
+puts "clock gates on the leaves: $gates_from_rtl from the RTL, $gates_tied_low added by synthesis; placement buffers of scan_en removed: $removed_buffers"
 
 save_stage 5_scan_stitch

@@ -56,37 +56,9 @@ foreach swap $swaps {
     }
 }
 
-# Clock gates that synthesis added hold their test enable at a tie-low cell; scan shift opens
-# them by scan_en, as the RTL's own gates are wired, so that the gated flops shift too.
-set scan_en_bterm [$block findBTerm scan_en]
-if {$scan_en_bterm eq "NULL" || [$scan_en_bterm getNet] eq "NULL"} {
-    error "no scan_en net for the clock gates' test enable"
-}
-set scan_en_net [$scan_en_bterm getNet]
-set opened 0
-set on_scan_en 0
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set se [$inst findITerm SE]
-    set net [$se getNet]
-    if {$net eq $scan_en_net} {
-        incr on_scan_en
-        continue
-    }
-    set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
-    if {$driver eq "" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
-        error "clock gate [$inst getName]: test enable neither on scan_en nor tied low"
-    }
-    $se disconnect
-    $se connect $scan_en_net
-    incr opened
-}
 global_connect
 
 puts "scan flops: [llength $swaps], Q outputs restored by inverters: $inverters"
-puts "clock gates: $on_scan_en on scan_en from the RTL, $opened tied low and moved to scan_en"
 puts "flops left out of scan: [llength $kept]"
 set report [open [file join $results scan_kept.txt] w]
 foreach row $kept {

@@ -8,5 +8,7 @@ HIA_KIT_DIR :=
 # outline, pins and macro places: flow/floorplan.tcl, the same for every level
 # no memory hold target of its own: hold repair takes the constraints alone, as released
 HIA_MEMORY_HOLD_PS :=
-# scan enable buffers left to timing repair, as released
-HIA_KEEP_SCAN_ENABLE_SIZES :=
+# scan enable buffers held at their sizes through timing repair, as at hia_fast and hia16: with every
+# clock gate's test enable on the leaves, repair left to itself shrank the upper levels to BUFx2 and
+# strung INVx1 chains below them, which missed the 320 ps slew limit at SS in the sign-off
+HIA_KEEP_SCAN_ENABLE_SIZES := 1
