@@ -28,6 +28,15 @@ if {[catch {
     set ::clock_tree_built 1
     read_sdc -mode func $::env(PNR_SDC)
     read_sdc -mode shift $shift_sdc
+    # In shift the constraints hold scan_en, and so every clock gate's test enable, at 1, and the timer
+    # then passes no clock through the gate, which leaves the registers behind it without a clock. The
+    # gate is open either way and its clock arc is the same, so in shift the test enables are taken
+    # at 0 with the gates' enables free, and the registers behind them are timed.
+    set gate_sdc [file join $results check_memory_hold_gates.sdc]
+    set file [open $gate_sdc w]
+    puts $file {set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter {ref_name =~ ICG*}] -filter {name == SE}]}
+    close $file
+    read_sdc -mode shift $gate_sdc
     set scenes [list func_$corner shift_$corner]
     foreach scene $scenes mode {func shift} {
         define_scene $scene -mode $mode -liberty $libraries
