@@ -70,21 +70,50 @@ foreach held $held_macro_pins {
         continue
     }
     lassign [iterm_center $iterm] pin_x pin_y
-    set nearest ""
+    # The branch is the one above the leaf of a register without a clock gate whose driver lies
+    # nearest the pin, so that the wire from the branch to the new leaf stays short. (The nearest
+    # register alone could hang the leaf on an upper branch whose driver was far: with many registers
+    # beside the memories behind gates, two memories were clocked 17 and 45 ps after every register.)
+    set branch_net ""
+    set leaf_driver ""
     set best_distance ""
+    set seen {}
     foreach entry [dict get $plain_registers $net_name] {
-        lassign $entry register x y
+        set register [lindex $entry 0]
+        set driver [net_driver [[$register findITerm CLK] getNet]]
+        if {$driver eq ""} {
+            continue
+        }
+        set candidate [$driver getInst]
+        if {[dict exists $seen [$candidate getName]]} {
+            continue
+        }
+        dict set seen [$candidate getName] 1
+        set above [[lindex [input_iterms $candidate] 0] getNet]
+        set above_driver [net_driver $above]
+        if {$above_driver eq ""} {
+            continue
+        }
+        set box [[$above_driver getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best_distance eq "" || $distance < $best_distance} {
-            set nearest $register
+            set branch_net $above
+            set leaf_driver $candidate
             set best_distance $distance
         }
     }
-    set leaf_net [[$nearest findITerm CLK] getNet]
-    set leaf_driver [[net_driver $leaf_net] getInst]
-    set branch_net [[lindex [input_iterms $leaf_driver] 0] getNet]
+    if {$branch_net eq ""} {
+        error "[$inst getName]: no register leaf on the tree for its clock pins"
+    }
 
-    set leaf [odb::dbInst_create $block [$leaf_driver getMaster] macro_clock_leaf_$leaf_index]
+    # the two clock pins load 50 fF, so a BUFx4 leaf is copied as the next size
+    set leaf_master [$leaf_driver getMaster]
+    if {[$leaf_master getName] eq "BUFx4_ASAP7_75t_SL"} {
+        set leaf_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+    }
+    set leaf [odb::dbInst_create $block $leaf_master macro_clock_leaf_$leaf_index]
     set macro_net [odb::dbNet_create $block macro_clock_$leaf_index]
     $macro_net setSigType CLOCK
     incr leaf_index
