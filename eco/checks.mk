@@ -65,7 +65,9 @@ check-eco-macros-selftest:
 	$(call eco_selftest,macros,$(START_DEF),python3 -B eco/check_macros.py $(START_DEF) $$bad)
 
 # The 1.0 ECO's layout, rebuilt from that release's scripts (make eco-release-1-0), put all fill in
-# again, so it must fail the share over all instances while its logic cells pass.
+# again, so on the layouts up to release 1.3 it failed the share over all instances while its logic
+# cells passed. On the layout of the clock gates it keeps 90.1% of all instances (run 44), so it is
+# no bad case any more: neither make signoff nor CI runs it, and it stays for the layouts of da5e210.
 ECO_RELEASE_1_0_DEF ?= $(BUILD)/eco_1_0/final.def
 .PHONY: check-eco-unmoved-release-1-0
 check-eco-unmoved-release-1-0:

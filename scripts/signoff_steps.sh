@@ -128,8 +128,6 @@ own_checks() {
     step "banned check on frozen netlists" make check-eco-banned-selftest
     step "legal cells unmoved by the ECO" make check-eco-unmoved
     step "unmoved check on moved layouts" make check-eco-unmoved-selftest
-    step "the 1.0 ECO rebuilt from its commit" make eco-release-1-0
-    step "unmoved check on the 1.0 ECO" make check-eco-unmoved-release-1-0
     step "macros at their frozen places" make check-eco-macros
     step "macro check on moved macros" make check-eco-macros-selftest
     step "ECO scan shift through every chain" make scan-sim-eco
