@@ -174,6 +174,32 @@ never reused. Tests named without a testbench are runs of ``hia_tb_extra``.
      - As D18, for the receive records.
      - ``hop_limit_rx``
 
+Reset selection and starting utilization
+----------------------------------------
+
+Two faults were shown by the sign-off and by the project's floorplan check on the RTL with the HopID records.
+They are D21 and D22.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - D21
+     - high
+     - Synthesis of the 16-ring RTL built ``rst = test_mode ? ~rst_n : clk_rst_q`` with a redundant term ``~clk_rst_q & rst_n``. With ``test_mode`` at 0 the value was right, but ``rst_n`` had a path around the synchronizer to 4,087 register and clock-gate pins, and nothing in the RTL kept another synthesis from building the same at any level.
+     - The selection of each domain is an AOI22 with one inverter on ``test_mode``, placed in ``hia_reset`` as library cells that synthesis and layout keep, so that ``test_mode`` at 0 blocks ``rst_n`` and ``presetn`` at that cell.
+     - The sign-off's ``crossings`` check at every level (failed at ``hia16`` in run 40)
+   * - D22
+     - medium
+     - The HopID records, the closing packet and the receive writeback queue took the scan netlist to 57.0% of ``hia``'s core at global placement (57.5% at ``hia_fast``, 57.2% at ``hia16``), outside 54 +-2 in the outlines fixed at freeze.
+     - Synthesis puts clock gates on register groups of 8 bits or more that share an enable, in place of their hold multiplexers, except at the port registers and in the APB bridge. Scan stitching puts every clock gate's test enable on the nearest leaf of the scan enable tree.
+     - ``make check-floorplan``, ``hia_fast-check-floorplan`` and ``hia16-check-floorplan``; the shift simulation through every chain
+
 Sixteen-ring derivative
 -----------------------
 

@@ -54,7 +54,7 @@ those of the kit-update ECO to ``build/handoff/hia_eco/``, ``make handoff-hia_fa
 to ``build/handoff/hia_fast/`` and ``make handoff-hia16`` those of the sixteen-ring derivative to
 ``build/handoff/hia16/``, under the same file names. ``make handoff`` builds the first two, and stops with a
 message when the ECO layout has not been built. SS is 0.63 V at 100 C, FF 0.77 V at 0 C.
-The figures in this section come from ``make handoff-hia`` on the frozen layout of run 40 where they name no
+The figures in this section come from ``make handoff-hia`` on the frozen layout of run 44 where they name no
 other source.
 
 Each level's views are its own. The committed abstract and pin order are those that the level's build must
@@ -108,19 +108,19 @@ the tree's own delay, as in the Liberty models, which are written without a driv
 ======= ========= ============= ============= ============= =============
 Clock   Design    SS, driver    SS, pin       FF, driver    FF, pin
 ======= ========= ============= ============= ============= =============
-clk     hia       205.1 ps      196.4 ps      132.0 ps      127.8 ps
-clk     hia_eco   211.4 ps      202.6 ps      135.7 ps      131.5 ps
-clk     hia_fast  222.2 ps      213.4 ps      142.9 ps      138.7 ps
-clk     hia16     238.2 ps      229.4 ps      154.3 ps      150.1 ps
-pclk    hia       48.2 ps       37.1 ps       29.8 ps       24.7 ps
-pclk    hia_eco   48.8 ps       37.4 ps       30.1 ps       24.9 ps
-pclk    hia_fast  51.7 ps       38.0 ps       31.6 ps       25.5 ps
-pclk    hia16     51.1 ps       38.0 ps       31.2 ps       25.3 ps
+clk     hia       211.1 ps      202.3 ps      136.4 ps      132.3 ps
+clk     hia_eco   217.7 ps      208.9 ps      140.5 ps      136.4 ps
+clk     hia_fast  224.5 ps      213.1 ps      142.9 ps      137.7 ps
+clk     hia16     230.1 ps      221.3 ps      151.4 ps      147.3 ps
+pclk    hia       49.8 ps       37.1 ps       30.4 ps       24.6 ps
+pclk    hia_eco   50.6 ps       37.4 ps       30.7 ps       24.8 ps
+pclk    hia_fast  49.1 ps       37.3 ps       30.2 ps       24.7 ps
+pclk    hia16     54.3 ps       42.2 ps       33.6 ps       28.1 ps
 ======= ========= ============= ============= ============= =============
 
 The figures are those of ``hia_clock.txt``, over 19,470 clk and 97 pclk registers (22,676 clk registers in
-``hia16``), from ``make handoff``, ``make handoff-hia_fast`` and ``make handoff-hia16`` on the layouts of run 40.
-The ECO's clock arrives about 6 ps later at SS and 4 ps later at FF, from the kit update's wire capacitance on
+``hia16``), from ``make handoff``, ``make handoff-hia_fast`` and ``make handoff-hia16`` on the layouts of run 44.
+The ECO's clock arrives about 7 ps later at SS and 4 ps later at FF, from the kit update's wire capacitance on
 an unchanged tree.
 
 Hold at the memories
@@ -134,13 +134,13 @@ corner loaded. Of the 1,256 memory inputs, 744 are timed and 512 write-mask inpu
 ========= ===================== =============== ==================================================
 Design    Worst hold, FF        Under 20 ps     Worst input
 ========= ===================== =============== ==================================================
-hia       +4.8 ps, both modes   34 of 744       ``wdata_in[27]`` of ``u_rx_path/u_stage_b1_lo``
-hia_eco   +28.7 ps, both modes  0 of 744        ``wdata_in[27]`` of ``u_rx_path/u_stage_b1_lo``
-hia_fast  +35.0 ps, both modes  0 of 744        ``raddr_in[3]`` of ``u_rx_path/u_stage_b1_lo``
-hia16     +32.3 ps, both modes  0 of 744        ``raddr_in[6]`` of ``u_tx_seg/u_buf_lo``
+hia       +7.4 ps, both modes   80 of 744       ``wdata_in[38]`` of ``u_rx_path/u_stage_b1_lo``
+hia_eco   +22.9 ps, both modes  0 of 744        ``raddr_in[6]`` of ``u_rx_path/u_stage_b1_lo``
+hia_fast  +27.5 ps, both modes  0 of 744        ``raddr_in[0]`` of ``u_tx_seg/u_buf_hi``
+hia16     +33.6 ps, both modes  0 of 744        ``wdata_in[17]`` of ``u_rx_path/u_stage_b1_hi``
 ========= ===================== =============== ==================================================
 
-The figures are those of run 40 in the runs table, with ``make hia_fast-check-memory-hold`` and
+The figures are those of run 44 in the runs table, with ``make hia_fast-check-memory-hold`` and
 ``make hia16-check-memory-hold`` for the two levels of the updated kit. Integration should keep the memories'
 hold margin of ``hia`` in view where it uses that level.
 

@@ -40,8 +40,18 @@ level is signed off (the README gives the status).
   and all its runs pass.
 - The locked limits add the requirement's goal of 17 cycles per packet for 256-byte frames at every level and
   ``hia16``'s power goal of 94 mW. Both are missed and stand in ``signoff/pending``.
+- The reset selection of both domains (``test_mode`` bypass or synchronized reset) is built from library
+  cells that ``hia_reset`` places and synthesis keeps, an AOI22 for each domain and one inverter, so that no
+  netlist gives ``rst_n`` or ``presetn`` a path around its synchronizer in functional mode. Design review
+  row D21.
+- Synthesis puts clock gates of ``hia_clock_gate``'s cell on register groups of 8 bits or more that share an
+  enable, in place of their hold multiplexers, except at the port registers and in the APB bridge, and the
+  layout's scan stitching puts the test enable of every clock gate on the nearest leaf of the scan enable
+  tree. ``hia`` keeps its scan enable buffer sizes through timing repair, as the other levels do. This brings the starting
+  utilization of every level back into 54 +-2 in the outlines fixed at freeze, and lowers the power on the
+  workload. Design review row D22.
 - CI and ``make signoff`` accept a failing project check only where each failing item stands in
-  ``signoff/pending``. The starting utilization, above 54 +-2 in the outline fixed at freeze, is such an item.
+  ``signoff/pending``.
 
 Release 1.3
 -----------

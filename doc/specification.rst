@@ -52,9 +52,11 @@ block is 57,882 cells. No function was removed
 and no logic was added to reach a size. The columns of ``hia16`` are the first synthesis of the sixteen-ring
 derivative (section Sixteen-ring derivative hia16, run 29 in the runs table), counted the same way.
 
-The RTL changed after release 1.3 (section RTL freeze). Its synthesis at 12 rings gives 59,897 cells and 19,567
-flip-flops (run 40), 2,015 cells more than at freeze, mostly in the ring manager's HopID records and transmit
-credit counts.
+The RTL changed after release 1.3 (section RTL freeze). Its synthesis at 12 rings without clock gating gave
+59,897 cells and 19,567 flip-flops (run 40), 2,015 cells more than at freeze, mostly in the ring manager's
+HopID records and transmit credit counts. With the clock gates that synthesis now adds, the netlist of run 44
+has 53,629 cells at 12 rings and 62,270 at 16, of which 19,567 and 22,773 are flip-flops; 345 clock
+gates are added at each ring count, on 4,924 and 4,925 flip-flops, beside the RTL's own gates.
 
 ====================== ======= ========== ========== ====== ======= ========== ========== ======
 \                      ``hia``, 12 rings                    ``hia16``, 16 rings
@@ -137,7 +139,13 @@ Scan shift runs both clocks at 10 ns. The modes are ``func`` (test_mode and scan
 through a two-stage synchronizer in its own domain, then pipelined by one register. These synchronizer and
 pipeline registers are the only ones with an asynchronous reset. Every other register is reset synchronously,
 because the ASAP7 scan flip-flop has no asynchronous reset. In scan shift ``test_mode`` bypasses the
-synchronizers.
+synchronizers. The selection between the synchronized reset and the bypass is built in ``hia_reset`` from
+library cells that the RTL places and that synthesis and layout keep: ``rst = ~(test_mode & rst_n |
+~test_mode & clk_run_q)``, an AOI22 with one inverter on ``test_mode`` shared by both domains, and the same for
+``prst`` with ``presetn`` and ``pclk_run_q``. ``clk_run_q`` and ``pclk_run_q``, the last synchronizer stages,
+hold the released level, low while the reset holds. With ``test_mode`` at 0 the AOI22 blocks ``rst_n`` and
+``presetn``, so in functional mode no path leads from either reset input to the registers except through its
+synchronizer, whatever the synthesis of other gates.
 
 An APB access crosses to clk by a request and acknowledge handshake of toggles through two-stage synchronizers,
 and the address and data are held until the acknowledge returns. Three level signals cross as well: the clk
@@ -175,8 +183,16 @@ APB bridge, resets     ``hia_apb_bridge``, none                         ``u_apb`
 
 Each memory stands behind a wrapper (``hia_sram_128x64``, ``hia_sram_32x46``) that registers the read data beside
 the macro, so a read issued in cycle t gives its data in cycle t + 2. A wrapper is never asked to read and write
-one address in one cycle, and asserts it. Each clock gate stands behind ``hia_clock_gate`` (the kit's integrated
-clock gate, whose test enable is ``scan_en``) and each synchronizer behind ``hia_sync``.
+one address in one cycle, and asserts it. Each clock gate that the RTL places stands behind ``hia_clock_gate``
+(the kit's integrated clock gate, whose test enable is ``scan_en``) and each synchronizer behind ``hia_sync``.
+
+Synthesis adds clock gates of the same cell where 8 or more register bits share an enable, in place of
+their hold multiplexers. Synthesis ties such a gate's test enable low, and scan stitching puts the test enable of
+every clock gate, the RTL's and the added ones, on the nearest leaf of the scan enable tree. The
+AXI arbiter's port slices, the switch input and output registers and the APB bridge stay ungated, so that the
+port registers keep their clock near the mean arrival and the APB bridge's held words keep their form.
+The gated registers load in the same cycles with the same values, so latencies, reset values and what the
+ports see are unchanged, and the equivalence check proves the netlist equal to the RTL through the gates.
 
 Ring manager
 ~~~~~~~~~~~~
@@ -391,8 +407,10 @@ which at 54% need 24,415 um2. The outline is fixed from that figure in the floor
 220.86 x 110.43 um (24,390 um2, 54.1% at the floorplan), and a die of 223.02 x 111.51 um with margins of 1.08 um
 at the sides and 0.54 um at top and bottom. This die, 24,869 um2, is the specification's outline: its limits
 hold the die area between 24,860 and 24,870 um2 as a goal of every sign-off run. The RTL changed after release
-1.3 in this outline, and its scan netlist fills 57.0% of the core at global placement (run 40), outside the
-floorplan check's band of 54 +-2. The miss stands in the pending list, and the layouts close at it.
+1.3 in this outline. Its HopID records, closing packet and writeback queue took the scan netlist to 57.0% of
+the core at global placement (run 40); with the clock gates that synthesis now puts on shared enables
+(section Units), the same RTL fills 54.4% at ``hia`` and 54.9% at ``hia_fast`` (run 44), inside the
+floorplan check's band of 54 +-2.
 
 The memories stand in two rows of four 128x64 columns in the east half, the transmit buffer and prefetcher pairs
 in the upper row facing west and the four staging memories in the lower row, with the ring manager's memory west
@@ -467,8 +485,9 @@ release 1.1 carries no RTL change.
 After release 1.3 the RTL changed for four faults found at the ports and three that the review of their mend
 showed (Bluestem-HIA design review, rows D14 to D20 and R6 to R8): the HopID records with the transmit credit
 counts, the closing packet of a frame cut short and a receive writeback queue of eight. The outline
-stayed as fixed at freeze, so the starting utilization of the new scan netlist is above the plan's 54%
-(section Floorplan).
+stayed as fixed at freeze. The reset selection was then built from placed library cells (design review row
+D21), and synthesis puts clock gates on shared enables, which brings the starting utilization of every level
+back into the plan's band (section Floorplan, design review row D22).
 
 Kit update
 ----------
@@ -709,7 +728,7 @@ Results
 
 The speed grade's first whole sign-off (run 26 in the runs table) passed every check but the record, which
 needed its first recorded run. The table gives that layout of the frozen RTL. The layout of the RTL changed after
-release 1.3 is run 40's, whose figures are in the README and in the run's record. Timing is at SS for setup and FF for hold with 5% derates, the clock uncertainty
+release 1.3 is run 44's, whose figures are in the README and in the run's record. Timing is at SS for setup and FF for hold with 5% derates, the clock uncertainty
 and parasitics extracted by the updated kit's rules.
 
 ================================= ================ ================ ====================================
@@ -809,7 +828,9 @@ utilization
 =================== ============================ ============================
 
 The plan estimated 435 rows and about 28,100 um2. The first floorplan was run at 435 rows, and its measurement
-gave 438, which is now fixed as ``HIA_CORE_ROWS`` in the level settings. ``flow/floorplan.tcl`` takes 409 rows
+gave 438, which is now fixed as ``HIA_CORE_ROWS`` in the level settings. The table gives the figures at the
+trial. The RTL changed after release 1.3, with the clock gates that synthesis now adds, fills 55.0% of this
+core at global placement (run 44). ``flow/floorplan.tcl`` takes 409 rows
 where a level gives none.
 
 Floorplan and pins
@@ -872,7 +893,7 @@ Results
 ~~~~~~~
 
 ``hia16`` was signed off in release 1.3, and the table below gives that layout. The layout of the RTL changed
-after release 1.3 is run 40's, which is not signed off, and its figures are in the README and in the run's
+after release 1.3 is run 44's, which is not signed off, and its figures are in the README and in the run's
 record. The first whole sign-offs (runs 30 and 32 in the runs table) passed every check but the record, which
 needed a recorded run. The recorded run 35 signed off the layout with the port registers' hold
 target, rebuilt byte for byte from run 31, with every check passing, and its figures, equal to run 32's, are

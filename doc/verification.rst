@@ -25,7 +25,7 @@ File                             Contents
                                  posts descriptors, and the twelve runs
 ================================ ========================================================================
 
-Simulation also needs the macro models in ``macros/`` and the clock-gate cell model in ``tb/cells/``.
+Simulation also needs the macro models in ``macros/`` and the models of the library cells that the RTL places in ``tb/cells/`` (the clock gate, and the AOI22 and inverter of the reset selection).
 The sign-off tool supplies kit cells itself, so ``tb/cells`` is given to the simulators by ``tools/sim.mk``
 and not listed in ``design.json``.
 
@@ -295,9 +295,10 @@ The sign-off of ``hia16`` draws its mutants from the RTL copy at 16 rings, and t
 The mutation check on the RTL with the HopID records (run 40, every level) caught 90% of the faults drawn from
 all the logic and 90% of those in control logic, and left five alive: 10, 16, 19, 93 and 109 in its numbering.
 Three of them are in the table below. After run 40 the second testbench got two runs for them, written from the
-interface's rules on a disable and applied to every ring, so the sign-off's mutant check has not yet run with
-them. The first two faults were reproduced on a copy of the 12-ring RTL with exactly that change. The third was
-not simulated, for the reason given below.
+interface's rules on a disable and applied to every ring. The first two faults were reproduced on a copy of the 12-ring RTL with exactly that change. The third was
+not simulated, for the reason given below. In run 44, with the two runs in the sign-off's lists, the check at
+``hia`` caught 28 of 30 (93.3%) and 18 of 20 in control logic (90%), and left 16, 19, 93 and 108 alive; 108 is
+the change numbered 109 in run 40, and 10 is caught.
 
 =========================== ================ =======================================================
 Fault                       Run              Result
@@ -509,7 +510,8 @@ Scan shift
 ~~~~~~~~~~
 
 ``tests/scan/scan_shift_tb.sv`` contains the placed and stitched netlist (``build/pnr/hia_placed.v``) with
-the PDK's cell models, the macro models and the clock-gate model in ``tb/cells``. Path delays and timing
+the PDK's cell models, the macro models and the clock-gate model in ``tb/cells`` (the PDK models the other
+cells of ``tb/cells`` itself). Path delays and timing
 checks are off. ``test_mode`` and ``scan_en`` are held at 1, both resets are released and ``clk`` and
 ``pclk`` run at 10 ns. The PDK models only the regular threshold cells, so the low and super-low threshold
 cells of the netlist are simulated as wrappers of their regular twins. ``make scan-sim`` generates the
@@ -538,10 +540,18 @@ chain and fails the run on any mismatch.
 =================================== ======== ====== ======= ============ ======
 Chains                              Clock    Length Inverts Bits checked Result
 =================================== ======== ====== ======= ============ ======
-0, 1, 2, 4, 5, 7, 8, 10, 11, 13, 14 ``clk``  1171   yes     258          pass
-3, 6, 9, 12, 15                     ``clk``  1172   no      257          pass
-16                                  ``pclk`` 91     yes     1338         pass
+0, 2, 4, 6, 9, 11, 13               ``clk``  1216   no      258          pass
+1, 3, 5, 7, 8, 10, 12, 14, 15       ``clk``  1217   yes     257          pass
+16                                  ``pclk`` 91     yes     1383         pass
 =================================== ======== ====== ======= ============ ======
+
+The table is ``hia``'s in run 44.
+
+The registers behind the clock gates that synthesis adds shift only if the layout has put each such gate's
+test enable on the scan enable network (scan stitching puts it on the nearest leaf of the tree). A copy of
+the placed netlist of run 41, whose flow then wired these test enables at the scan stage before placement,
+with the test enable of one such gate (``u_prefetch/u_issue/clockgate$_1``) tied low again failed 3 of the
+17 chains, and the netlist as laid out passed all 17.
 
 The run takes about 6 s. Note that the netlist is the one before the clock tree. With zero delays a clock
 buffered deeper than the data path between two cells would let data pass two cells in one edge, which shows
@@ -631,7 +641,8 @@ Check                                What it measures                           
                                      and taps, and every tap cell unmoved             resized; one tap moved; the
                                      (specification, section Unmoved cells)           1.0 ECO rebuilt from its
                                                                                       commit (``make
-                                                                                      eco-release-1-0``)
+                                                                                      eco-release-1-0``, by
+                                                                                      hand, see below)
 ``check-eco-macros``                 every memory at its frozen place, orientation    a memory moved, mirrored, or
                                      and FIXED status                                 no longer FIXED
 ``check-eco-memory-hold``            at least 20 ps of hold slack at every timed      the frozen layout as signed
@@ -645,6 +656,12 @@ Check                                What it measures                           
                                      direction along each edge, positions and size    traded; ``pins_layer``: one
                                      left out (``--order-only``)                      pin moved from M4 to M5
 ==================================== ================================================ ==============================
+
+The 1.0 ECO rebuilt from its commit (``da5e210``) was a bad case of ``check-eco-unmoved`` on the layouts up to
+release 1.3, which it failed on the share over all instances. On the layout with the clock gates it keeps 90.1%
+of all legal instances and passes (run 44), so it is no bad case of this layout; ``make eco-release-1-0`` and
+``check-eco-unmoved-release-1-0`` stay in the tree and run by hand, outside ``make signoff`` and CI. The other
+bad cases of the check still fail.
 
 The scan shift (``scan-sim-eco``), the four-state reset run (``four-state-eco``, on the routed netlist with the
 kit's cell models), the clock check with the updated extraction rules (``check-clock-eco``), the SLVT share
