@@ -50,6 +50,7 @@ No. Run                               Stage reached  WNS (ps) TNS (ps)  Hold(ps)
 41  three layouts, clock gates        route          +55.3    0         +7.2     0        \-     \-         032
 42  four levels, recorded, failed     sign-off       +98.5    0         +8.4     0        0      11,732     033
 43  four levels, recorded, cut off    sign-off, part +61.8    0         +10.1    0        0      11,753     034
+44  four levels, recorded, gates      sign-off       +87.7    0         +7.4     0        0      11,749     035
 === ================================= ============== ======== ========= ======== ======== ====== ========== ==============
 
 The rows of runs 17 and 18 give the figures of ``hia``; those of ``hia_eco`` in the same runs equal run 15's.
@@ -74,6 +75,7 @@ Run 41's row gives the flow's final report of ``hia``, second variant; the other
 are in its record.
 Run 42's row gives ``hia``, which failed ``electrical``; the other levels are in its record.
 Run 43's row gives ``hia``; it was stopped before the whole runs of ``hia_fast`` and ``hia16``.
+Run 44's row gives ``hia``; the figures of the other levels are in its record.
 
 Run 10's slack figures are the flow's own report after routing. Sign-off passed electrical and slack on that
 layout, and the run was stopped during its clocks check, before it printed figures, to start run 11, the whole
