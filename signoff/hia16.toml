@@ -135,4 +135,4 @@ files = ["tb/hia_tb_extra_pkg.sv", "tb/hia_tb_extra_axi.sv", "tb/hia_tb_extra_sw
 plusargs = ["+test=rx_credits", "+test=tx_credits", "+test=cut_frames", "+test=slow_writes +latency=60",
             "+test=slow_writes +latency=96", "+test=slow_reads +latency=96", "+test=short_frames_both",
             "+test=hop_limit_tx", "+test=hop_limit_cut", "+test=hop_limit_rx", "+test=cut_each_ring",
-            "+test=rx_disable_fetch"]
+            "+test=rx_disable_fetch", "+test=ring_sizes"]

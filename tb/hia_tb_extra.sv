@@ -1507,6 +1507,128 @@ module hia_tb_extra;
     final_checks(0, 0, 0);
   endtask
 
+  // every ring size, both directions: the ring index runs over the whole ring after the enable
+
+  task automatic test_ring_sizes();
+    bit [10:0] ht;
+    bit [10:0] hr;
+    bit [47:0] a;
+    bit [47:0] frames[$];
+    int lens[$];
+    bit [31:0] v;
+    bit err;
+    byte unsigned f[$];
+    int n;
+    int s;
+    int count;
+    int first;
+    int m;
+    int len;
+    bit used [2][MAX_RINGS];
+    for (int c = 0; c <= 14; c++) begin
+      n = c % rings;
+      s = 4 << c;
+      // past the end of the two smallest rings, six descriptors of the others
+      count = c < 2 ? s + 2 : 6;
+      ht = 11'h600 + 11'(19 * n);
+      hr = 11'h300 + 11'(23 * n);
+
+      // transmit: one-packet frames posted in groups of at most three
+      program_ring(0, n, ht, 4'h1, 4'h9, c);
+      rd(reg_addr(0, n, BASE_HI), v);
+      if (v != {12'd0, 4'(c), ring_base[0][n][47:32]})
+        fail($sformatf("transmit ring %0d BASE_HI reads %08h, written with SIZE %0d", n, v, c));
+      enable_ring(0, n);
+      if (!used[0][n]) begin
+        tx_auto[ht] = 1;
+        grant(ht, 2);
+        used[0][n] = 1;
+      end
+      wait_cycles(40);
+      check_credit(n, 2, $sformatf("enabled with SIZE %0d", c));
+      first = tx_log[ht].size();
+      for (int k = 0; k < count; k += 3) begin
+        frames.delete();
+        lens.delete();
+        for (int j = k; j < count && j < k + 3; j++) begin
+          len = range(1, 256);
+          frames.push_back(tx_frame(len, j % 16));
+          lens.push_back(len);
+        end
+        post_tx(n, frames, lens);
+        foreach (frames[j]) begin
+          check_writeback(0, n, k + j, 0, 1, lens[j]);
+          wait_tx(ht, first + k + j + 1, 2000);
+          check_packet(ht, first + k + j, 4'h9, frames[j], lens[j]);
+        end
+        wait_head(0, n, (k + frames.size()) % s, 300);
+      end
+      if (c < 14) begin
+        apb(1, reg_addr(0, n, TAIL), 32'(s), v, err);
+        if (!err)
+          fail($sformatf("transmit ring %0d of SIZE %0d took TAIL %0d, expected PSLVERR", n, c, s));
+        rd(reg_addr(0, n, TAIL), v);
+        if (v != 32'(count % s))
+          fail($sformatf("transmit ring %0d of SIZE %0d reads TAIL %0d after a refused TAIL, expected %0d", n, c,
+                         v, count % s));
+      end
+      wait_returns(200);
+      expect_tx_count(ht, first + count, $sformatf("transmit ring %0d of SIZE %0d", n, c));
+      check_credit(n, 2, $sformatf("after the frames of SIZE %0d", c));
+      disable_ring(0, n);
+      wait_idle(0, n);
+
+      // receive: one frame a buffer, then the last TAIL of the ring, then one more frame
+      program_ring(1, n, hr, 4'h2, 4'ha, c);
+      rd(reg_addr(1, n, BASE_HI), v);
+      if (v != {12'd0, 4'(c), ring_base[1][n][47:32]})
+        fail($sformatf("receive ring %0d BASE_HI reads %08h, written with SIZE %0d", n, v, c));
+      enable_ring(1, n);
+      if (!used[1][n]) begin
+        wait_held(hr, 300, $sformatf("receive ring %0d enabled", n));
+        used[1][n] = 1;
+      end
+      for (int k = 0; k < count; k++) begin
+        post_rx(n, 1, 512);
+        random_bytes(f, range(1, 500));
+        send_frame(hr, 4'h2, 4'ha, f);
+        check_rx_frame(n, k, f);
+        wait_head(1, n, (k + 1) % s, 300);
+      end
+
+      // TAIL = size - 1 posts every free descriptor; the block may fetch five of them ahead
+      m = (s - 1 - count % s + s) % s;
+      for (int j = 0; j < m && j < 6; j++) begin
+        a = alloc(512, 256);
+        rx_buffer[n][count + j] = a;
+        mem_write(desc_addr(1, n, count + j), descriptor(a, 512), '1);
+      end
+      ring_posted[1][n] += m;
+      wr(reg_addr(1, n, TAIL), 32'(s - 1));
+      rd(reg_addr(1, n, TAIL), v);
+      if (v != 32'(s - 1))
+        fail($sformatf("receive ring %0d of SIZE %0d reads TAIL %0d, written %0d", n, c, v, s - 1));
+      if (c < 14) begin
+        apb(1, reg_addr(1, n, TAIL), 32'(s), v, err);
+        if (!err)
+          fail($sformatf("receive ring %0d of SIZE %0d took TAIL %0d, expected PSLVERR", n, c, s));
+        rd(reg_addr(1, n, TAIL), v);
+        if (v != 32'(s - 1))
+          fail($sformatf("receive ring %0d of SIZE %0d reads TAIL %0d after a refused TAIL, expected %0d", n, c,
+                         v, s - 1));
+      end
+      if (m > 0) begin
+        random_bytes(f, range(1, 500));
+        send_frame(hr, 4'h2, 4'ha, f);
+        check_rx_frame(n, count, f);
+        wait_head(1, n, (count + 1) % s, 300);
+      end
+      disable_ring(1, n);
+      wait_idle(1, n);
+    end
+    final_checks(0, 0, 0);
+  endtask
+
   // receive alone with slow write responses
 
   task automatic test_slow_writes();
@@ -1755,6 +1877,10 @@ module hia_tb_extra;
       "rx_disable_fetch": begin
         watchdog_cycles = 500000;
         test_rx_disable_fetch();
+      end
+      "ring_sizes": begin
+        watchdog_cycles = 200000;
+        test_ring_sizes();
       end
       "slow_writes": begin
         watchdog_cycles = 40000;
