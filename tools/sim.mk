@@ -72,7 +72,7 @@ BENCH_EXTRA_SOURCES := $(BENCH_CELLS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_EXTRA
 BENCH_EXTRA_RUNS := test=rx_credits test=tx_credits test=cut_frames test=slow_writes,latency=60 \
                     test=slow_writes,latency=96 test=slow_reads,latency=96 test=short_frames_both \
                     test=hop_limit_tx test=hop_limit_cut test=hop_limit_rx test=cut_each_ring \
-                    test=rx_disable_fetch
+                    test=rx_disable_fetch test=ring_sizes
 BENCH_EXTRA_DIR := $(BUILD)/bench_extra
 
 .PHONY: bench-extra bench-extra-build bench-extra-four-state
