@@ -35,8 +35,8 @@ level is signed off (the README gives the status).
   fourteen points of behaviour at the ports that it had left open. The specification states the miss of the
   requirement's 17 cycles per packet for 256-byte frames in both directions, with the bound of 18.1 that the
   testbenches hold.
-- A second testbench, ``hia_tb_extra``, with twelve runs on the new rules, the HopID records, disables on every ring and the rates, runs
-  in every level's sign-off beside the locked one. The locked testbench follows the new credit and frame rules,
+- A second testbench, ``hia_tb_extra``, with thirteen runs on the new rules, the HopID records, disables on
+  every ring, every ring size and the rates, runs in every level's sign-off beside the locked one. The locked testbench follows the new credit and frame rules,
   and all its runs pass.
 - The locked limits add the requirement's goal of 17 cycles per packet for 256-byte frames at every level and
   ``hia16``'s power goal of 94 mW. Both are missed and stand in ``signoff/pending``.

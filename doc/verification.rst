@@ -339,14 +339,26 @@ the RTL with ``record_rx <= ~look_rx`` fails all twelve locked runs and the ten 
 had then (the credits run, for example, reports ``0 packets sent on one credit``), yet the sign-off reports it
 alive. The cause of the difference is not known.
 
+One fault outside the sign-off's draws, in ``hia_ring_mgr_regs.v`` line 227, widens the clear of TAIL at an
+enable from ``cfg_new[53:38]`` to ``cfg_new[53:37]``, so an enable also clears bit 3 of the ring's working copy
+of SIZE. BASE_HI does not show it, because it reads SIZE from the ring manager's memory, so only an enabled
+ring of SIZE 8 or more can: its TAIL range and its index wrap at ``4 << (SIZE - 8)``. The locked testbench
+enables rings of SIZE 0 to 4 only and writes the other SIZEs to disabled rings, and the other runs of the
+second testbench use SIZE 2, 4 and 5, so every run passed with the fault. ring_sizes enables a ring of every
+SIZE from 0 to 14 in each direction. On a copy of the RTL with exactly this change it fails at its first
+check beyond the shortened ring, ``write 110 = 00000006 failed with PSLVERR``, the TAIL of 6 that posts
+descriptors 3 to 5 of transmit ring 8 at SIZE 8, at 12 and at 16 rings. With ``+keep_going`` it also fails the receive
+ring's TAIL of ``4 << SIZE`` - 1 at each SIZE from 8 to 14. The unmodified RTL passes it at 943 ps, at 833 ps
+and at 16 rings.
+
 Second testbench
 ----------------
 
 ``hia_tb_extra`` checks the interface's rules on credits kept over a disable and an enable and over a HopID
 moved to another ring, on frames cut short by a failed read or a disable, on descriptors dropped at a disable,
-and on throughput of 256-byte frames with slow AXI responses. It instantiates the same top, reads the ring
-count from CONFIG and shares no code with ``hia_tb``. It keeps the same rules as the sign-off bench, and its
-reference is the behaviour stated in each check, not ``hia_ref``.
+on the whole range of ring sizes, and on throughput of 256-byte frames with slow AXI responses. It
+instantiates the same top, reads the ring count from CONFIG and shares no code with ``hia_tb``. It keeps the
+same rules as the sign-off bench, and its reference is the behaviour stated in each check, not ``hia_ref``.
 
 ``hia_tb`` and ``hia_ref`` are locked. They keep the same credit and frame rules: the switch keeps its credits
 over a disable and an enable, and the model expects the closing packets of frames cut short.
@@ -459,16 +471,27 @@ rx_disable_fetch              Every receive ring in turn is disabled 39 times ju
                               descriptor 0 as posted after that enable. The ring is then disabled with
                               descriptors 1 to 4 fetched ahead and enabled again, and a 200-byte frame
                               must land in the new descriptor 0, while descriptors 1 to 4 keep status 0.
+ring_sizes                    For every SIZE from 0 to 14, on ring SIZE modulo ``RINGS`` of each direction,
+                              programmed while disabled and then enabled: BASE_HI reads the SIZE written.
+                              Transmit sends one-packet frames of 1 to 256 bytes, posted three at a time,
+                              and receive takes one frame of 1 to 500 bytes into each 512-byte buffer; six
+                              frames each way, and ``4 << SIZE`` + 2 at SIZE 0 and 1, so that the index
+                              runs past the end of the ring. Each packet, frame and writeback is checked,
+                              with HEAD after each group. A TAIL of ``4 << SIZE`` must then fail with
+                              PSLVERR and leave TAIL as it was (SIZE below 14). The receive ring takes a
+                              TAIL of ``4 << SIZE`` - 1, reads it back, and lands one more frame in the
+                              next descriptor with HEAD one on. Each ring keeps its HopID over its SIZEs and
+                              its transmit ring two credits.
 ============================= =============================================================================
 
 The bound of short_frames_both follows from the interface, section Throughput: a 256-byte frame needs 18 beats
 on each AXI channel with both directions busy. A window of 1,000 packets can read up to about 0.09 above 18,
 because its two ends fall anywhere within a frame period.
 
-Every level's sign-off lists the twelve runs (``+test=rx_credits``, ``+test=tx_credits``, ``+test=cut_frames``,
+Every level's sign-off lists the thirteen runs (``+test=rx_credits``, ``+test=tx_credits``, ``+test=cut_frames``,
 ``+test=slow_writes +latency=60``, ``+test=slow_writes +latency=96``, ``+test=slow_reads +latency=96``,
 ``+test=short_frames_both``, ``+test=hop_limit_tx``, ``+test=hop_limit_cut``, ``+test=hop_limit_rx``,
-``+test=cut_each_ring`` and ``+test=rx_disable_fetch``) as an
+``+test=cut_each_ring``, ``+test=rx_disable_fetch`` and ``+test=ring_sizes``) as an
 extra bench, which it runs only inside its coverage and mutant checks. CI and ``make signoff`` also run them by
 themselves: ``make bench-extra`` builds the testbench in ``build/bench_extra`` and runs them, at 943 ps and again
 at 833 ps, and ``make hia16-bench-extra`` at sixteen rings. ``make bench-extra-four-state`` repeats them in the

@@ -62,7 +62,7 @@ function_lane() {
     step "sign-off function and coverage checks" signoff_ok build/ci/function.log \
         signoff run signoff/hia.toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/function
     step "pin comparison on a moved pin" make check-pins-selftest
-    step "second testbench, its twelve runs" make bench-extra BENCH_JOBS=4
+    step "second testbench, its thirteen runs" make bench-extra BENCH_JOBS=4
     step "second testbench at 833 ps" make bench-extra BENCH_JOBS=4 BENCH_PERIOD_NS=0.833
 }
 

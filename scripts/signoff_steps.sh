@@ -107,7 +107,7 @@ whole_runs() {
 
 # the project's own checks
 own_checks() {
-    step "second testbench, its twelve runs" make bench-extra BENCH_JOBS=4
+    step "second testbench, its thirteen runs" make bench-extra BENCH_JOBS=4
     step "second testbench at 833 ps" make bench-extra BENCH_JOBS=4 BENCH_PERIOD_NS=0.833
     step "hia16: second testbench at sixteen rings" make hia16-bench-extra BENCH_JOBS=4
     step "hand-off checks on bad inputs" make handoff-selftest

@@ -88,8 +88,8 @@ Closed:
   and kept by synthesis and layout, so `rst_n` and `presetn` reach the registers only through their
   synchronizers in functional mode. `crossings` passes at every level.
 - The self-checking testbench (twelve runs, locked) with its reference model, all passing at every level, and a
-  second testbench (twelve runs) on the credit and frame rules, the HopID records and the rates with slow
-  responses and 256-byte frames.
+  second testbench (thirteen runs) on the credit and frame rules, the HopID records, every ring size and the
+  rates with slow responses and 256-byte frames.
 - Synthesis, the constraints of the `func` and `shift` modes, equivalence (through the clock gates, with the
   synthesis hints), and the layout flow to GDS for every level, the kit update and the ECO by script, each with
   the project's own checks.
@@ -145,7 +145,7 @@ and the `signoff` command, which is the project's sign-off. rumur is needed only
 | --- | --- |
 | `make ci` | The test command: the checks of every landing, as CI runs them, in three lanes side by side, the derivative's after the function checks (21 minutes for `.ci/run` on a clean clone of `2e75d70` with an empty HOME, beside a running `make signoff`, 25 of 25 steps passed) |
 | `make bench` | Builds the testbench in Verilator and runs all twelve runs |
-| `make bench-extra` | Builds the second testbench and runs its twelve runs (`make hia16-bench-extra` at sixteen rings) |
+| `make bench-extra` | Builds the second testbench and runs its thirteen runs (`make hia16-bench-extra` at sixteen rings) |
 | `make synth` | Synthesis to `build/synth/hia.v`, with cell counts by unit |
 | `make gds` | Every layout stage from the floorplan to `build/pnr/final.gds` |
 | `make check-floorplan check-clock scan-sim four-state` | The project's own layout, clock and simulation checks |
