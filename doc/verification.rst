@@ -341,15 +341,17 @@ alive. The cause of the difference is not known.
 
 One fault outside the sign-off's draws, in ``hia_ring_mgr_regs.v`` line 227, widens the clear of TAIL at an
 enable from ``cfg_new[53:38]`` to ``cfg_new[53:37]``, so an enable also clears bit 3 of the ring's working copy
-of SIZE. BASE_HI does not show it, because it reads SIZE from the ring manager's memory, so only an enabled
-ring of SIZE 8 or more can: its TAIL range and its index wrap at ``4 << (SIZE - 8)``. The locked testbench
-enables rings of SIZE 0 to 4 only and writes the other SIZEs to disabled rings, and the other runs of the
-second testbench use SIZE 2, 4 and 5, so every run passed with the fault. ring_sizes enables a ring of every
-SIZE from 0 to 14 in each direction. On a copy of the RTL with exactly this change it fails at its first
-check beyond the shortened ring, ``write 110 = 00000006 failed with PSLVERR``, the TAIL of 6 that posts
-descriptors 3 to 5 of transmit ring 8 at SIZE 8, at 12 and at 16 rings. With ``+keep_going`` it also fails the receive
-ring's TAIL of ``4 << SIZE`` - 1 at each SIZE from 8 to 14. The unmodified RTL passes it at 943 ps, at 833 ps
-and at 16 rings.
+of SIZE. BASE_HI does not show it, because it reads SIZE from the ring manager's memory, so only an enabled ring
+of SIZE 8 or more can: its TAIL range and its index wrap at ``4 << (SIZE - 8)``. The locked testbench enables
+rings of SIZE 0 to 4 only and writes the other SIZEs to disabled rings, and the other runs of the second
+testbench use SIZE 2, 4 and 5, so every run passed with the fault. ring_sizes enables a ring of every SIZE from 0
+to 14 in each direction. On a copy of the RTL with exactly this change it fails at its first check beyond the
+shortened ring, ``write 110 = 00000006 failed with PSLVERR``, the TAIL of 6 that posts descriptors 3 to 5 of
+transmit ring 8 at SIZE 8, at 12 and at 16 rings. With ``+keep_going`` it also fails the receive ring's TAIL of
+``4 << SIZE`` - 1 at each SIZE from 8 to 14. The unmodified RTL passes it at 943 ps, at 833 ps and at 16 rings.
+The fault is not among the 50 changes that the sign-off drew at ``hia``. With ring_sizes in its list, the
+sign-off's function check in CI at ``cb3355a`` caught 28 of 30 and 18 of 20 in control logic, the same four
+survivors (16, 19, 93 and 108) as run 44, and measured coverage of 98.7% of lines and 98.8% of branches.
 
 Second testbench
 ----------------

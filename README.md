@@ -26,8 +26,9 @@ frames in both directions, which the AXI port cannot meet, and at `hia16` its po
 utilization is inside 54 +-2 at every level (54.4% `hia`, 54.9% `hia_fast`, 55.0% `hia16`), and `crossings`
 passes at every level. The project's floorplan check passes at `hia` and `hia_fast` and fails at `hia16` on one
 item, `macros`, which stands in `signoff/pending` (see Open). The figures below are run 44's. The commits after
-`9e26bd7` change the steps of `make signoff` (the 1.0 ECO's rebuild left them, see Open), records and documents,
-and no file of the design or the layout. The last signed-off release is 1.3 (`08c751c`, runs 35 and 36), before
+`9e26bd7` change the steps of `make signoff` (the 1.0 ECO's rebuild left them, see Open), the second testbench
+(its run `ring_sizes`, which covers every ring size), records and documents, and no file of the design or the
+layout. The last signed-off release is 1.3 (`08c751c`, runs 35 and 36), before
 the RTL change; the earlier ones are 1.2 (`54e2c3c`), 1.1 (`525bc97`) and 1.0 (`da5e210`).
 
 The change lists of every release, and of the changes since 1.3, are in the release notes,
@@ -60,8 +61,8 @@ budgets are 415 ps (AXI, interrupts) and 336 ps (switch streams), at 833 ps.
 | Throughput, 256-byte frames in both directions | at most 17 cycles per packet (requirement) | 18.02, missed | 18.02, missed | 18.00, missed | 17.95, missed | bench `short_frames`, sign-off `goals` |
 | The same, against the documents' figure | at most 18.1 over 400 packets | 18.02 | 18.02 | 18.00 | 17.95 | bench `short_frames` |
 | One direction alone, 256-byte frames, responses after 96 cycles | at most 17 cycles per packet | 17.00 transmit, 17.00 receive | the same | the same | the same | second bench `slow_reads`, `slow_writes` |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 93.3% of all, 90.0% in control | the same | 93.3% of all, 90.0% in control | 96.7% of all, 90.0% in control | sign-off `mutants` |
-| Coverage of the RTL | 90% of lines and branches | 98.2% of lines, 97.8% of branches | the same | 98.1% of lines, 97.7% of branches | 98.3% of lines, 97.9% of branches | sign-off `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 93.3% of all, 90.0% in control (the same with `ring_sizes`, CI's function check at `cb3355a`) | the same | 93.3% of all, 90.0% in control | 96.7% of all, 90.0% in control | sign-off `mutants` |
+| Coverage of the RTL | 90% of lines and branches | 98.2% of lines, 97.8% of branches; 98.7% and 98.8% with `ring_sizes` (CI's function check at `cb3355a`) | the same | 98.1% of lines, 97.7% of branches | 98.3% of lines, 97.9% of branches | sign-off `coverage` |
 | Planned size | 57,882 cells at 12 rings, 64,301 at 16 (specification, section Size, at freeze) | 53,629 cells, 19,567 flip-flops | 65,061 placed cells, 54,878 legal logic cells | 52,286 cells, 19,567 flip-flops | 62,270 cells, 22,773 flip-flops | sign-off `size` |
 | SLVT share | at most 32% of cells | 4.3% | 4.2% | 4.5% | 3.8% | `make slvt-final`, `slvt-eco`, `hia_fast-slvt-final`, `hia16-slvt-final` |
 | Router violations | none | 0 | 0 | 0 | 0 | sign-off `routing` |
@@ -143,7 +144,7 @@ and the `signoff` command, which is the project's sign-off. rumur is needed only
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the checks of every landing, as CI runs them, in three lanes side by side, the derivative's after the function checks (21 minutes for `.ci/run` on a clean clone of `2e75d70` with an empty HOME, beside a running `make signoff`, 25 of 25 steps passed) |
+| `make ci` | The test command: the checks of every landing, as CI runs them, in three lanes side by side, the derivative's after the function checks (21 minutes for `.ci/run` on a clean clone of `cb3355a` with an empty HOME, 25 of 25 steps passed) |
 | `make bench` | Builds the testbench in Verilator and runs all twelve runs |
 | `make bench-extra` | Builds the second testbench and runs its thirteen runs (`make hia16-bench-extra` at sixteen rings) |
 | `make synth` | Synthesis to `build/synth/hia.v`, with cell counts by unit |
