@@ -77,6 +77,8 @@ set supply_pin_layer M9
 
 # macro keep-out: rows stop this far from every macro edge
 set macro_halo 1.08
+# width of the band of rows in front of each memory's pin edge that holds its logic (flow/place.tcl), 80 sites
+set memory_band_width 4.32
 
 proc find_macro {pattern} {
     set found {}
