@@ -20,46 +20,7 @@ foreach scene [sta::scenes] {
 
 # The repair's global-route estimates came out up to 10 ps high at some memory inputs once
 # extracted, so each input still under the limit and a margin gets one hold buffer at the pin.
-set added {}
-set touched {}
-set worst {}
-foreach pin [memory_input_pins] {
-    set slack [get_property $pin slack_min]
-    if {![string is double -strict $slack]} {
-        continue
-    }
-    if {$worst eq {} || $slack < [lindex $worst 0]} {
-        set worst [list $slack [get_full_name $pin]]
-    }
-    if {$slack >= $memory_hold_limit + $memory_hold_fix_margin} {
-        continue
-    }
-    set buffer [insert_buffer -buffer_cell $memory_hold_buffer -load_pins $pin \
-        -buffer_name memory_hold -net_name memory_hold]
-    set inst [$block findInst [$buffer getName]]
-    lappend added $inst
-    note $summary [format "memory input %s at %.1f ps: hold buffer %s" [get_full_name $pin] $slack \
-        [$inst getName]]
-}
-note $summary [format "worst memory input hold slack after routing %.1f ps at %s, buffers added %d" \
-    {*}$worst [llength $added]]
-
-if {$added ne {}} {
-    place_only $added
-    foreach inst $added {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] 1
-            }
-        }
-    }
-    dict for {name _} $touched {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
+if {[add_memory_hold_buffers $summary $memory_hold_limit] > 0} {
     foreach {layer adjustment} $route_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }

@@ -70,29 +70,3 @@ proc changed_instances {} {
     }
     return $changed
 }
-
-# detailed placement that moves only the given instances: every other placed cell is locked
-proc place_only {movable} {
-    set free {}
-    foreach inst $movable {
-        dict set free [$inst getName] 1
-    }
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-proc note {file text} {
-    set report [open $file a]
-    puts $report $text
-    close $report
-    puts $text
-}

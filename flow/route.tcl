@@ -12,13 +12,6 @@ file mkdir $reports
 set summary [file join $reports route_summary.rpt]
 file delete $summary
 
-proc note {file text} {
-    set report [open $file a]
-    puts $report $text
-    close $report
-    puts $text
-}
-
 # global route
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -71,6 +64,33 @@ if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
 }
 note $summary "router violations: [drt::detailed_route_num_drvs]"
 note $summary "antenna violations: [check_antennas -report_file [file join $reports antenna.rpt]]"
+
+# A level with a memory hold target judges its memory inputs once more on the extracted detailed routes,
+# because the repair above worked on global-route estimates: one input came out 15 ps under its estimate
+# there, more than the routing allowance, where its write data wire crosses the memory between its two
+# memories. Each input still under the target and the fix margin takes a hold buffer, and the nets that
+# the buffers touch are routed again.
+if {$level_memory_hold ne ""} {
+    set spef [file join $results 8_route_memory_hold.spef]
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $spef
+    foreach scene [sta::scenes] {
+        read_spef -corner [$scene name] $spef
+    }
+    if {[add_memory_hold_buffers $summary $level_memory_hold] > 0} {
+        if {[catch {global_route -congestion_report_file $congestion_report} message]
+            || [file exists $congestion_report]} {
+            note $summary "global route overflows after the memory hold buffers $message"
+            exit 1
+        }
+        if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+            note $summary "detailed routing of the memory hold buffers stopped: $message"
+            exit 1
+        }
+        note $summary "router violations after the memory hold buffers: [drt::detailed_route_num_drvs]"
+        note $summary "antenna violations: [check_antennas -report_file [file join $reports antenna.rpt]]"
+    }
+}
 
 # fill every row
 filler_placement $filler_cells

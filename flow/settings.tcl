@@ -328,6 +328,82 @@ proc memory_clock_pins {} {
 set memory_hold_fix_margin 4
 set memory_hold_buffer BUFx2_ASAP7_75t_R
 
+proc note {file text} {
+    set report [open $file a]
+    puts $report $text
+    close $report
+    puts $text
+}
+
+# detailed placement that moves only the given instances: every other placed cell is locked
+proc place_only {movable} {
+    set free {}
+    foreach inst $movable {
+        dict set free [$inst getName] 1
+    }
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# On extracted detailed routes, each memory input still under the limit and the fix margin gets one hold
+# buffer at the pin, placed legally without moving other cells, and the wires of the nets that the buffers
+# touch are taken off for routing again. Returns the number of buffers.
+proc add_memory_hold_buffers {summary limit} {
+    global memory_hold_fix_margin memory_hold_buffer
+    set block [ord::get_db_block]
+    set added {}
+    set worst {}
+    foreach pin [memory_input_pins] {
+        set slack [get_property $pin slack_min]
+        if {![string is double -strict $slack]} {
+            continue
+        }
+        if {$worst eq {} || $slack < [lindex $worst 0]} {
+            set worst [list $slack [get_full_name $pin]]
+        }
+        if {$slack >= $limit + $memory_hold_fix_margin} {
+            continue
+        }
+        set buffer [insert_buffer -buffer_cell $memory_hold_buffer -load_pins $pin \
+            -buffer_name memory_hold -net_name memory_hold]
+        set inst [$block findInst [$buffer getName]]
+        lappend added $inst
+        note $summary [format "memory input %s at %.1f ps: hold buffer %s" [get_full_name $pin] $slack \
+            [$inst getName]]
+    }
+    note $summary [format "worst memory input hold slack after routing %.1f ps at %s, buffers added %d" \
+        {*}$worst [llength $added]]
+    if {$added eq {}} {
+        return 0
+    }
+    place_only $added
+    set touched {}
+    foreach inst $added {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+    dict for {name _} $touched {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    return [llength $added]
+}
+
 proc memory_input_pins {} {
     global macro_clock_pins
     set pins {}
