@@ -200,6 +200,26 @@ They are D21 and D22.
      - Synthesis puts clock gates on register groups of 8 bits or more that share an enable, in place of their hold multiplexers, except at the port registers and in the APB bridge. Scan stitching puts every clock gate's test enable on the nearest leaf of the scan enable tree.
      - ``make check-floorplan``, ``hia_fast-check-floorplan`` and ``hia16-check-floorplan``; the shift simulation through every chain
 
+Memory placement
+----------------
+
+One fault was shown by the project's floorplan check on the layouts with the clock gates. It is D23.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - D23
+     - medium
+     - Nothing in the floorplan or the placement held a memory's logic on its pin side. The staging memories' address, enable and write data drivers went where the shared channels and the write data's source pulled them, and at ``hia16`` the mean of ``u_stage_b0_hi``'s logic fell 1.0 um west of its middle, against its east pin edge.
+     - Every standard cell on a memory's signal nets stands in an exclusive placement band in front of the pin edge of one of its memories, on the pin side of all of them (specification, section Floorplan).
+     - The floorplan check's item ``macros`` at every level (``make check-floorplan``, ``hia_fast-check-floorplan``, ``hia16-check-floorplan``, and ``check-floorplan-eco`` on the routed ECO)
+
 Sixteen-ring derivative
 -----------------------
 

@@ -52,6 +52,12 @@ level is signed off (the README gives the status).
   workload. Design review row D22.
 - CI and ``make signoff`` accept a failing project check only where each failing item stands in
   ``signoff/pending``.
+- Placement holds each memory's logic, the standard cells on its signal nets, in an exclusive band of rows in
+  front of its pin edge; a cell that several memories share stands in the band of one of them that lies on
+  the pin side of all. The floorplan check's item ``macros`` passes at every level, ``hia16`` included.
+  Design review row D23.
+- The routing stage of a level with a memory hold target (``hia_fast``, ``hia16``) extracts its detailed routes
+  and gives each memory input still under 24 ps of hold one buffer at the pin, as the ECO's hold stage does.
 
 Release 1.3
 -----------

@@ -417,6 +417,17 @@ in the upper row facing west and the four staging memories in the lower row, wit
 of them. Each memory is stepped by whole sites and rows until its pins lie on the M4 and M5 routing tracks,
 because pins off the tracks cannot be reached by the router.
 
+Each memory's logic, the standard cells on its signal nets (the drivers of its address, enable, write data and
+write mask pins and the registers that capture its read data), stands in a band of rows 4.32 um wide in front
+of its pin edge, beyond the halo and as tall as the memory. The bands are exclusive placement regions, made
+before global placement, so that placement keeps their cells inside and other cells out. A cell that several
+memories share stands in the band of one of them that lies on the pin side of all: the address and enable
+drivers of the four staging memories and the high half of their write data in the band of
+``u_stage_b0_hi``, in the middle channel that both banks face, the low half of the write data in that of
+``u_stage_b0_lo``, and the shared drivers of the transmit buffer and prefetcher pairs in the band of the pair's
+western memory. The floorplan check's item ``macros`` measures the result: the mean of each memory's logic
+must lie on its pin side.
+
 ================ =================================================================================
 Region           Contents
 ================ =================================================================================
@@ -706,7 +717,10 @@ Kit                      installed ASAP7                                  kit up
                                                                           list, its layer RC and extraction
                                                                           rules
 Memory hold in repair    the constraints' 8 ps and the repair's margin    20 ps target with a 14 ps routing
-                                                                          allowance, as in the ECO
+                                                                          allowance, and after detailed
+                                                                          routing a hold buffer at each
+                                                                          input under 24 ps once
+                                                                          extracted, as in the ECO
 Scan enable tree         free in timing repair                            dont-touch through each repair
 Sign-off configuration   ``signoff/hia.toml``                             ``signoff/hia_fast.toml``
 Hand-off views           ``build/handoff/hia``                            ``build/handoff/hia_fast``
@@ -715,7 +729,9 @@ Hand-off views           ``build/handoff/hia``                            ``buil
 The scan enable is constant in both timed modes, so the repair sees no path through its tree and may shrink
 its buffers. On the updated kit the shrunk top level missed the 320 ps slew limit after routing (run 23 in the
 runs table), so the speed grade keeps the drawn sizes. The memories have a typical view only, so their inputs
-are repaired to the 20 ps of hold at FF that the ECO gives them too.
+are repaired to the 20 ps of hold at FF that the ECO gives them too. The repair works on global-route
+estimates, so the routing stage extracts the detailed routes and gives each memory input still under 24 ps
+one hold buffer at the pin, then routes the touched nets again.
 
 No path needed an RTL change. At placement every path met the period at SS with ideal clocks (run 22), and none
 of the 100 worst paths touches a memory, so no lever beyond the flow's own repair was used. The worst classes
