@@ -351,7 +351,9 @@ transmit ring 8 at SIZE 8, at 12 and at 16 rings. With ``+keep_going`` it also f
 ``4 << SIZE`` - 1 at each SIZE from 8 to 14. The unmodified RTL passes it at 943 ps, at 833 ps and at 16 rings.
 The fault is not among the 50 changes that the sign-off drew at ``hia``. With ring_sizes in its list, the
 sign-off's function check in CI at ``cb3355a`` caught 28 of 30 and 18 of 20 in control logic, the same four
-survivors (16, 19, 93 and 108) as run 44, and measured coverage of 98.7% of lines and 98.8% of branches.
+survivors (16, 19, 93 and 108) as run 44, and measured coverage of 98.7% of lines and 98.8% of branches. The recorded
+run 46 at ``f20beb5`` gave the same at ``hia``, and at ``hia16`` caught 29 of 30 and 18 of 20, with 18, 93 and 109
+alive.
 
 Second testbench
 ----------------

@@ -52,6 +52,7 @@ No. Run                               Stage reached  WNS (ps) TNS (ps)  Hold(ps)
 43  four levels, recorded, cut off    sign-off, part +61.8    0         +10.1    0        0      11,753     034
 44  four levels, recorded, gates      sign-off       +87.7    0         +7.4     0        0      11,749     035
 45  three layouts, memory bands       sign-off, part +78.4    0         +10.1    0        \-     \-         036
+46  four levels, recorded, bands      sign-off       +76.5    0         +4.5     0        0      11,736     037
 === ================================= ============== ======== ========= ======== ======== ====== ========== ==============
 
 The rows of runs 17 and 18 give the figures of ``hia``; those of ``hia_eco`` in the same runs equal run 15's.
@@ -79,6 +80,7 @@ Run 43's row gives ``hia``; it was stopped before the whole runs of ``hia_fast``
 Run 44's row gives ``hia``; the figures of the other levels are in its record.
 Run 45's row gives the sign-off's ``slack`` of ``hia16``'s first variant; the other levels and the second
 variant are in its record.
+Run 46's row gives ``hia``; the figures of the other levels are in its record.
 
 Run 10's slack figures are the flow's own report after routing. Sign-off passed electrical and slack on that
 layout, and the run was stopped during its clocks check, before it printed figures, to start run 11, the whole
