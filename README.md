@@ -142,7 +142,7 @@ and the `signoff` command, which is the project's sign-off. rumur is needed only
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the checks of every landing, as CI runs them, in three lanes side by side, the derivative's after the function checks (21 minutes for `.ci/run` on a clean clone of `cb3355a` with an empty HOME, 25 of 25 steps passed) |
+| `make ci` | The test command: the checks of every landing, as CI runs them, in three lanes side by side, the derivative's after the function checks (24 minutes for `.ci/run` on a clean clone of `c643f19` with an empty HOME, 25 of 25 steps passed) |
 | `make bench` | Builds the testbench in Verilator and runs all twelve runs |
 | `make bench-extra` | Builds the second testbench and runs its thirteen runs (`make hia16-bench-extra` at sixteen rings) |
 | `make synth` | Synthesis to `build/synth/hia.v`, with cell counts by unit |
